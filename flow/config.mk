@@ -1,0 +1,47 @@
+# ORFS design configuration of the TCC. Paths count from the repository root,
+# found from this file's own place.
+TCC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = tcc
+export DESIGN_NICKNAME = tcc
+
+# synthesis is run apart, and the flow starts from its netlist
+export SYNTH_NETLIST_FILES ?= $(TCC_ROOT)/build/synth/tcc.v
+export SDC_FILE = $(TCC_ROOT)/constraints/tcc_flow.sdc
+
+# libraries: SS, with the low-Vt flavour first for taps, ties and fill
+export ASAP7_USE_VT = LVT SLVT RVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# floorplan: a box 3a by 2a with a = 82 um, less the north-east quarter
+export DIE_AREA = 0 0 246 164
+export CORE_AREA = 1.08 1.08 244.92 162.92
+export POST_FLOORPLAN_TCL = $(TCC_ROOT)/flow/floorplan.tcl
+export PRE_MACRO_PLACE_TCL = $(TCC_ROOT)/flow/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(TCC_ROOT)/flow/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(TCC_ROOT)/flow/taps.tcl
+export PDN_TCL = $(TCC_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(TCC_ROOT)/flow/pdn_check.tcl
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TCC_ROOT)/flow/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(TCC_ROOT)/flow/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(TCC_ROOT)/flow/legalize.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# routing: signals on M2 to M7, M8 and M9 carry supply only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+export SKIP_REPORT_METRICS = 1
