@@ -47,7 +47,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/tcc.v \
 	-o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place eqcheck early check-floorplan FORCE
+.PHONY: synth floorplan place equivalence early check-floorplan FORCE
 
 # content stamps
 %.sha256: FORCE
@@ -129,7 +129,7 @@ check-floorplan: $(PLACED).def
 # runs in the real build folder with its inputs one folder below.
 EQ_REAL = $(realpath $(BUILD))/eqcheck
 
-eqcheck: $(EQ_DIR)/passed
+equivalence: $(EQ_DIR)/passed
 
 $(EQ_DIR)/inputs.sha256: STAMP_INPUTS = $(PLACED).odb $(RTL_FILES) tools/eq_netlist.tcl tools/tools.mk
 $(EQ_DIR)/inputs.sha256: $(PLACED).odb
