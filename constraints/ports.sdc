@@ -54,24 +54,25 @@ if {$tcc_mode eq "shift"} {
     set_output_delay {*}$ring_outside -max 5000 $ring_outputs
     set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
-    # The scan ports have no budget outside shift and carry nothing there,
-    # so they get no port delay in func and ring.
-}
-
-# The flow times the scan ports against the core period with nothing outside,
-# which is tighter than shift's 10 ns less 4 ns, so that the chain ends are
-# built and held. scan_en is free there and reaches the flip-flops and clock
-# gates of both clocks. It is static within each mode, so it is launched from
-# core_clk and bounded by one core period to every endpoint, with no hold check.
-if {$tcc_mode eq "flow"} {
-    set_input_delay {*}$core_outside -max 0 [concat $scan_enable $scan_core_inputs]
-    set_input_delay {*}$core_outside -min 0 [concat $scan_enable $scan_core_inputs]
+    # The tester holds the scan ports still outside shift, so they get a zero
+    # budget against their chain's clock. That times the chain heads and tails
+    # against the full period here, which is tighter than shift's.
+    set_input_delay {*}$core_outside -max 0 $scan_core_inputs
+    set_input_delay {*}$core_outside -min 0 $scan_core_inputs
     set_output_delay {*}$core_outside -max 0 $scan_core_outputs
     set_output_delay {*}$core_outside -min 0 $scan_core_outputs
     set_input_delay {*}$ring_outside -max 0 $scan_ring_inputs
     set_input_delay {*}$ring_outside -min 0 $scan_ring_inputs
     set_output_delay {*}$ring_outside -max 0 $scan_ring_outputs
     set_output_delay {*}$ring_outside -min 0 $scan_ring_outputs
+}
+
+# scan_en is free in the flow and reaches the flip-flops and clock gates of
+# both clocks. It is static within each mode, so it is launched from core_clk
+# and bounded by one core period to every endpoint, with no hold check.
+if {$tcc_mode eq "flow"} {
+    set_input_delay {*}$core_outside -max 0 $scan_enable
+    set_input_delay {*}$core_outside -min 0 $scan_enable
     # static scan enable, one core period to every endpoint
     set_max_delay $core_period -ignore_clock_latency -from $scan_enable
     # static scan enable, no hold check
