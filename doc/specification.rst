@@ -501,10 +501,13 @@ Floorplan
 ---------
 
 The outline is an L: a box ``3a`` wide and ``2a`` high with the north-east
-quarter cut away for the link deserializer. Until RTL freeze ``a`` is 70 um,
-from about 8,900 um2 of cells and 2,810 um2 of macros at 54% utilisation
-(21,700 um2 over the three quarters). The outline is fixed at RTL freeze from
-the synthesised area.
+quarter cut away for the link deserializer. The L covers ``4.5 a^2``. The plan
+took about 8,900 um2 of cells and 2,810 um2 of macros at 54% utilisation,
+which gave ``a`` of about 70 um. The first placement of the full design has
+13,685 um2 of cells (scan flip-flops, taps and placement buffers included)
+and 2,809 um2 of macros, so 54% needs 30,540 um2 and ``a`` = 82 um. Until
+RTL freeze the box is therefore 246 by 164 um (30,258 um2 over the L, 54.5%
+used). The outline is fixed at RTL freeze from the frozen design's area.
 
 ==========================  ===========================================================
 Place                       Contents

@@ -20,4 +20,4 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 
-save_image -resolution 0.1 $::env(PICTURE_PNG)
+save_image -resolution 0.25 $::env(PICTURE_PNG)

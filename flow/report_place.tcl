@@ -37,13 +37,32 @@ foreach path [lrange [lsort -real -index 0 $worst] 0 9] {
     puts $report [format "%10.1f  %-16s %-16s %s" {*}$path]
 }
 
+# The stall reaches every held register through clock-gate enables with no
+# exception, so its broadcast from the two stall flip-flops and the paths into
+# them are reported apart.
+set stall_flops [get_cells {u_arbiter.stall_arb* u_accum.stall_out*}]
+if {[llength $stall_flops] != 2} {
+    error "report_place: expected the two stall flip-flops, found [llength $stall_flops]"
+}
+puts $report "\nstall paths"
+foreach flop $stall_flops {
+    set from_path [lindex [find_timing_paths -from $flop -path_delay max] 0]
+    set to_path [lindex [find_timing_paths -to [get_pins -of_objects $flop -filter "direction == input"] -path_delay max] 0]
+    puts $report [format "%-28s broadcast %7.1f ps to %s" [get_full_name $flop] [get_property $from_path slack] \
+        [get_full_name [get_property $from_path endpoint]]]
+    puts $report [format "%-28s into it   %7.1f ps" [get_full_name $flop] [get_property $to_path slack]]
+}
+
 # cells by unit and flavour
 set counts {}
+set areas {}
 set flavours {}
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {[string match TAPCELL* $master]} {
+    set master [$inst getMaster]
+    set cell [$master getName]
+    if {[string match TAPCELL* $cell]} {
         continue
     }
     set unit [lindex [split [$inst getName] .] 0]
@@ -51,13 +70,17 @@ foreach inst [$block getInsts] {
         set unit tcc
     }
     dict incr counts $unit
-    if {[regexp {_ASAP7_75t_([A-Z]+)$} $master -> flavour]} {
+    if {![dict exists $areas $unit]} {
+        dict set areas $unit 0.0
+    }
+    dict set areas $unit [expr {[dict get $areas $unit] + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[regexp {_ASAP7_75t_([A-Z]+)$} $cell -> flavour]} {
         dict incr flavours $flavour
     }
 }
-puts $report "\ncells by unit (taps left out)"
+puts $report "\ncells and area (um2) by unit, taps left out"
 foreach unit [lsort [dict keys $counts]] {
-    puts $report [format "%-20s %8d" $unit [dict get $counts $unit]]
+    puts $report [format "%-20s %8d %10.1f" $unit [dict get $counts $unit] [dict get $areas $unit]]
 }
 set logic [tcl::mathop::+ {*}[dict values $flavours]]
 puts $report "\ncells by threshold voltage"
