@@ -12,29 +12,29 @@ Clustering algorithm.
 Ports
 -----
 
-=================  =====  =========  ==================================================================
-Port               Dir    Clock      Function
-=================  =====  =========  ==================================================================
-``core_clk``       in     --         core clock, 889 ps
-``core_rst_n``     in     --         core reset, active low, synchronised inside
-``cell_tvalid``    in     core_clk   a beat is offered
-``cell_tready``    out    core_clk   a beat is taken when both are high at a rising edge
-``cell_tdata``     in     core_clk   128 bits, eight 16-bit energies, cell ``j`` in ``[16j+15:16j]``
-``cell_tlast``     in     core_clk   last beat of a region (beat 127)
-``clus_valid``     out    core_clk   a word is offered
-``clus_ready``     in     core_clk   the word is taken when both are high at a rising edge
-``clus_data``      out    core_clk   64-bit cluster or trailer word
-``clus_last``      out    core_clk   high with the trailer word, the region's last
-``ring_clk``       in     --         ring clock, 10 ns, asynchronous to ``core_clk``
-``ring_rst_n``     in     --         ring reset, active low, synchronised inside
-``ring_in``        in     ring_clk   serial data from the previous engine
-``ring_shift``     in     ring_clk   shift the ring register by one bit
-``ring_update``    in     ring_clk   copy the ring register into the holding register
-``ring_out``       out    ring_clk   serial data to the next engine, from a flip-flop
-``scan_en``        in     --         scan shift enable, 0 in functional use
-``scan_in[15:0]``  in     --         scan chain inputs
-``scan_out[15:0]`` out    --         scan chain outputs
-=================  =====  =========  ==================================================================
+==================  ===  ========  ===============================================================
+Port                Dir  Clock     Function
+==================  ===  ========  ===============================================================
+``core_clk``        in   --        core clock, 889 ps
+``core_rst_n``      in   --        core reset, active low, synchronised inside
+``cell_tvalid``     in   core_clk  a beat is offered
+``cell_tready``     out  core_clk  a beat is taken when both are high at a rising edge
+``cell_tdata``      in   core_clk  128 bits, eight 16-bit energies, cell ``j`` in ``[16j+15:16j]``
+``cell_tlast``      in   core_clk  last beat of a region (beat 127)
+``clus_valid``      out  core_clk  a word is offered
+``clus_ready``      in   core_clk  the word is taken when both are high at a rising edge
+``clus_data``       out  core_clk  64-bit cluster or trailer word
+``clus_last``       out  core_clk  high with the trailer word, the region's last
+``ring_clk``        in   --        ring clock, 10 ns, asynchronous to ``core_clk``
+``ring_rst_n``      in   --        ring reset, active low, synchronised inside
+``ring_in``         in   ring_clk  serial data from the previous engine
+``ring_shift``      in   ring_clk  shift the ring register by one bit
+``ring_update``     in   ring_clk  copy the ring register into the holding register
+``ring_out``        out  ring_clk  serial data to the next engine, from a flip-flop
+``scan_en``         in   --        scan shift enable, 0 in functional use
+``scan_in[15:0]``   in   --        scan chain inputs
+``scan_out[15:0]``  out  --        scan chain outputs
+==================  ===  ========  ===============================================================
 
 Both streams follow the usual rules: a source never waits for ready before
 raising valid, and it holds valid and data until the transfer. The TCC's

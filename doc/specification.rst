@@ -296,16 +296,16 @@ Memories
 All ten stores are ``fakeregfile_128x64``: 128 words of 64 bits, one read
 port and one write port with a bit write mask, both on ``core_clk``.
 
-==================  =============================================================
-Store               Use
-==================  =============================================================
-Banks A0..A3, B0..B3   Bank ``b`` holds the cells with ``(phi div 2) mod 4 = b`` at
-                    address ``eta * 4 + phi div 8``. One address read from the four
-                    banks of a set gives one group of eight cells.
-Records             Record ``i`` at address ``i``: bits [9:0] address, [16:10]
-                    ``A``, [23:17] ``B``, [35:24] ``wA``, [47:36] ``wB``, [63:48] E.
-Accumulators        Word ``m`` for label ``m``: see `Sizes of the sums`_.
-==================  =============================================================
+=======================  =============================================================
+Store                    Use
+=======================  =============================================================
+Banks A0..A3, B0..B3     Bank ``b`` holds the cells with ``(phi div 2) mod 4 = b`` at
+                         address ``eta * 4 + phi div 8``. One address read from the four
+                         banks of a set gives one group of eight cells.
+Records                  Record ``i`` at address ``i``: bits [9:0] address, [16:10]
+                         ``A``, [23:17] ``B``, [35:24] ``wA``, [47:36] ``wB``, [63:48] E.
+Accumulators             Word ``m`` for label ``m``: see `Sizes of the sums`_.
+=======================  =============================================================
 
 Macro behaviour, as written in its simulation model (``rtl/macros``):
 

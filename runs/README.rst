@@ -1,0 +1,48 @@
+Runs
+====
+
+Each row is one run of the flow, the testbench or sign-off, with the commit
+it ran on. Runs that decided something have a record of their own, named in
+the first column. Figures are at SS unless a row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 12 60
+
+   * - Run
+     - Date
+     - Commit
+     - What it gave
+   * - `synth-1 <2026-12-23-synth-1.rst>`_
+     - 2026-12-23
+     - f4d127b
+     - First synthesis of the full design at 889 ps: 68,755 cells, 22,437
+       registers, 14,196 um2 with the macros. LANES stays 8.
+   * - `place-a90 <2026-12-23-place-a90.rst>`_
+     - 2026-12-23
+     - uncommitted (``a`` = 90 um)
+     - Trial placement on a 270 by 180 um box to size the outline: 44% over
+       the L, setup WNS +3.6 ps. Decided ``a`` = 82 um.
+   * - `place-a82 <2026-12-23-place-a82.rst>`_
+     - 2026-12-23
+     - f4d127b
+     - Placement on the designed L (246 by 164 um): 54.5% over the L, setup
+       WNS -7.9 ps, TNS -11.0 ps, hold WNS +28.3 ps, SLVT 4.9%, stall
+       broadcast slack +106.7 ps, floorplan check passed, placed netlist
+       proved equal to the RTL.
+   * - `early-1 <2026-12-23-early-1.rst>`_
+     - 2026-12-23
+     - 7c5ec75, then f4d127b
+     - Early sign-off on the placed DEF. First failed ``constrained`` on the
+       scan ports, then ``sdc`` on the same ports' missing limits. Open on
+       those four items, listed as pending.
+   * - `front-1 <2026-12-23-front-1.rst>`_
+     - 2026-12-23
+     - f4d127b
+     - Sign-off lock, design, bench, coverage and mutants: nine bench runs
+       pass in 23 s, region interval 2,286 cycles, coverage 99.4% of lines
+       and 97.5% of branches, mutants 30 of 30 and 16 of 20 in control.
+
+``place.png`` is generated: ``make place`` draws it from the placed DEF with
+``flow/picture.tcl`` into ``build/flow/place.png``, and the copy here is from
+the run ``place-a82``.
