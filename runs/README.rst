@@ -42,6 +42,11 @@ the first column. Figures are at SS unless a row says otherwise.
      - Sign-off lock, design, bench, coverage and mutants: nine bench runs
        pass in 23 s, region interval 2,286 cycles, coverage 99.4% of lines
        and 97.5% of branches, mutants 30 of 30 and 16 of 20 in control.
+   * - `check-faults-1 <2026-12-23-check-faults-1.rst>`_
+     - 2026-12-23
+     - f4d127b, with faults
+     - Each of the flow's own checks and the equivalence recipe run on one
+       bad input: all six failed as they should.
 
 ``place.png`` is generated: ``make place`` draws it from the placed DEF with
 ``flow/picture.tcl`` into ``build/flow/place.png``, and the copy here is from
