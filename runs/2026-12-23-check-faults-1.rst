@@ -37,6 +37,10 @@ build. None of the faulty copies was committed.
    * - the placed netlist against the RTL
      - one ``AND2x2`` of the placed netlist changed to ``OR2x2``
      - ``Verdict: NOT-EQUIVALENT (exit 1)`` after 142 s
+   * - the generated bench cases are current
+     - the word count of one region in ``empty.expect.hex`` changed from 2
+       to 20
+     - ``diff -r`` showed the line, and ``make cases-check`` exited 2
 
 The notch check of the floorplan script was seen to fail earlier in the
 same way, with one inverter moved into the notch (see the flow's notes).

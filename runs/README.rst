@@ -46,7 +46,7 @@ the first column. Figures are at SS unless a row says otherwise.
      - 2026-12-23
      - f4d127b, with faults
      - Each of the flow's own checks and the equivalence recipe run on one
-       bad input: all six failed as they should.
+       bad input: each one failed.
 
 ``place.png`` is generated: ``make place`` draws it from the placed DEF with
 ``flow/picture.tcl`` into ``build/flow/place.png``, and the copy here is from
