@@ -1,10 +1,10 @@
 TCC design review
 =================
 
-The plan was reviewed before design work by reviewers who saw only the
-requirements and the plan, and later a second set of cases was raised against
-it. Each row gives the failing case, its severity, the fix, and the test or
-run that covers it, with its state in the current tree. "Bench" names a run
+These are the faults found in the plan before design work, and a second set
+of cases raised against it later. Each row gives the failing case, its
+severity, the fix, and the test or run that covers it, with its state in the
+current tree. "Bench" names a run
 of the top-level testbench, "model" a test of the reference model.
 
 First review
