@@ -26,9 +26,11 @@ Region                     32 eta by 32 phi cells, 1,024 cells
 Maxima, records            at most 128 of each per region
 =========================  ===========================================================
 
-The plan allowed four lanes if eight did not fit. The first synthesis (see
-``runs/``) decided for eight, and the RTL stops at elaboration for any other
-value, so the four-lane schedule is not built.
+The requirements ask for eight lanes, and the plan allowed four if eight
+did not fit. The first synthesis gave 68,755 cells at eight lanes, against an
+estimate of 50,000. Four lanes would save only about 8,600 cells and halve
+the region rate, so the design keeps eight, and the RTL stops at elaboration
+for any other value. The four-lane schedule is not built.
 
 Formats
 -------
@@ -461,7 +463,9 @@ shift    10 ns         10 ns       ``scan_en`` 1                                
 =======  ============  ==========  ======================================================  ====================================
 
 ``cell_tready`` has the cell stream's 490 ps as output delay and ``clus_ready``
-the cluster stream's 355 ps as input delay. Uncertainty is 27 ps for setup and
+the cluster stream's 355 ps as input delay. In func and ring the scan ports
+are held still by the tester, and get a zero outside budget against their
+chain's clock, which the limits do not cover. Uncertainty is 27 ps for setup and
 8 ps for hold in every mode, with 5% early and late derates on cells and nets
 and 10% on the stores, which have only a typical timing view. Setup closes at
 SS (0.63 V, 100 C), hold at SS and FF.

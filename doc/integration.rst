@@ -1,0 +1,99 @@
+TCC integration notes
+=====================
+
+The TCC is hardened as one flat block, ``tcc``, and placed 32 times on the
+trigger processor's die. This page gives what the chip needs to place, supply,
+clock, constrain and test one copy. Ports and their behaviour are specified in
+the TCC interface document, and the algorithm in the TCC specification.
+
+Outline and pins
+----------------
+
+The block is an L inside a box ``3a`` wide and ``2a`` high, with the
+north-east quarter cut away for the link deserializer. Until RTL freeze
+``a`` is 82 um, so the box is 246 by 164 um and the notch runs from
+(123, 82) um to the north-east corner. The notch holds no cell, wire or
+strap of the block, and has a routing obstruction on every layer.
+
+================================  ==========  ============================
+Pins                              Edge        Span (box coordinates)
+================================  ==========  ============================
+``cell_*``                        west        y = a +- 30 um
+``scan_en``, ``scan_in``,         south       x = 0.25a +- 12 um
+``scan_out``
+``core_clk``, ``core_rst_n``      south       x = 0.75a +- 3 um
+``ring_*``                        south       x = 1.5a +- 4 um
+``clus_*``                        south       x = 1.85a +- 16 um
+================================  ==========  ============================
+
+Signal pins are on M4 (west edge) and M5 (south edge). Signals route on M2
+to M7 only, so the chip can cross the block on M8 and M9 wherever those
+layers are free of the block's supply straps.
+
+Supply
+------
+
+VDD and VSS come in on M8 and M9 straps (1.6 um wide, 20 um pitch) over the
+whole L, which are the block's supply pins. Below them the grid has M5 and M6
+straps at 5.4 um and M1 and M2 rails. The chip grid must reach the M9 straps
+from above. The static IR-drop limit of 3% at SS counts the block's own drop
+and the chip's together.
+
+Clocks and resets
+-----------------
+
+``core_clk`` runs at 889 ps and ``ring_clk`` at 10 ns. They are asynchronous
+to each other. The block synchronises both resets itself, assertion and
+release, so ``core_rst_n`` and ``ring_rst_n`` may change at any time. They
+must be held low for at least 8 core cycles and 4 ring cycles. At power-up,
+both are asserted together with both clocks running, and ``core_rst_n`` is
+released at least 48 core cycles after both went low.
+
+The configuration ring passes from engine to engine: ``ring_out`` of one TCC
+drives ``ring_in`` of the next, and all engines of a chain share
+``ring_shift`` and ``ring_update``. ``ring_out`` leaves a flip-flop, so a
+chain needs no retiming between engines if the wire between them fits the
+ring's 5 ns budget.
+
+Constraints
+-----------
+
+The block's SDC is in ``constraints/``, one file for each mode:
+``tcc_func.sdc``, ``tcc_ring.sdc`` and ``tcc_shift.sdc``. All times are in
+picoseconds. Port budgets count from the mean clock arrival at the block's
+registers.
+
+=========  ===============================  =================================
+Mode       Case analysis                    Outside budgets
+=========  ===============================  =================================
+func       ``scan_en``, ``ring_shift``,     ``cell_*`` 490 ps, ``clus_*``
+           ``ring_update`` at 0             355 ps, ``ring_*`` 5 ns, scan 0
+ring       ``scan_en`` at 0                 as in func
+shift      ``scan_en`` at 1                 4 ns on every port, 10 ns clocks
+=========  ===============================  =================================
+
+Inputs are driven by ``BUFx4_ASAP7_75t_R`` and every port carries 5 fF. The
+ring-to-core crossing and the reset pins are bounded with ``set_max_delay``
+and have no hold check. Those exceptions hold inside the block and need
+nothing at the chip level.
+
+The limits budget the scan ports in shift only. In func and ring the block's
+SDC gives them a zero outside budget, so the chip should tie ``scan_in`` low
+or hold it still outside test.
+
+Test
+----
+
+The block has 16 scan chains. Chains 0 to 14 hold the ``core_clk``
+flip-flops and chain 15 the ``ring_clk`` ones, 1,489 or 1,490 and 97 long
+after the first placement. Each runs from ``scan_in[i]`` to ``scan_out[i]``.
+The scan flip-flops have only an inverted output, so each stage inverts.
+``scan_en`` selects shift in both domains and holds every clock gate open.
+The two reset synchronisers are not on a chain.
+
+Hand-off state
+--------------
+
+The block has been placed and not yet routed, so no GDS, LEF, Liberty or
+SPEF view exists for it. It is not signed off. The open items are listed in
+``signoff/pending`` and in the README's status.
