@@ -28,7 +28,8 @@ First review
        read-modify-write, and is never stalled. The stall holds producers
        only.
      - Bench runs ``workload`` and ``review`` (four maxima a group, 128
-       packed records) with a watchdog. State: see the run table.
+       packed records) with a watchdog. State: both pass.
+       No run measures the length of a stall.
    * - R2
      - With swapped table copies, stale entries of the previous region
        survive into the next.
@@ -36,25 +37,26 @@ First review
      - One live copy written by the arbiter, loaded into the snapshot in one
        cycle. Sweep 1 clears every numbered maximum's word and entry.
      - Bench ``review``: two regions back to back, the second with one
-       unshared and two sharing maxima, word by word.
+       unshared and two sharing maxima, word by word. State: passes.
    * - R3
      - A ridge whose far cells are clustered but never labelled.
      - high
      - Labels grow only from maxima. Unreached seeds and growth cells are
        counted with their energy in the trailer.
-     - Model ``test_r3_ridge_unreached``, bench ``review``.
+     - Model ``test_r3_ridge_unreached``, bench ``review``. State: both
+       pass.
    * - R4
      - Maxima two cells apart: one maximum is marked shared and its
        cluster's denominator becomes zero.
      - high
      - A maximum is never shared and owns its own cell.
      - Model ``test_r4_adjacent_maxima`` with its nonzero-denominator
-       assertion, bench ``review``.
+       assertion, bench ``review``. State: both pass.
    * - R5
      - Fronts that meet in the last growth sweep are not marked shared.
      - medium
      - Sweep 7 is a settled pass on final labels.
-     - Model ``test_r5_fronts_meet``, bench ``review``.
+     - Model ``test_r5_fronts_meet``, bench ``review``. State: both pass.
    * - R6
      - The SE quarter was to hold the cluster table and both sharing units at
        about 83% density.
@@ -67,14 +69,16 @@ First review
      - high
      - Moments relative to the maximum, and widths fixed in the
        specification (see also S1).
-     - Model ``test_r7_full_energy_span``, bench ``review``.
+     - Model ``test_r7_full_energy_span``, bench ``review``. State: both
+       pass.
    * - R8
      - Rows of maxima at even phi give four updates a group, and sweep 7
        overruns its budget.
      - medium
      - Sweep 7 budgeted at 512 cycles and the emit at 150, total 2,421.
      - Bench ``workload`` includes the stripe region and 128 records in 16
-       groups, and prints ``FIGURE region_cycles``.
+       groups, and prints ``FIGURE region_cycles``. State: passes, with
+       ``region_cycles`` 2,286 against 2,700.
    * - R9
      - Macro inputs each need hold repair at the fast corner.
      - medium
@@ -87,15 +91,20 @@ First review
      - high
      - The ring's reset state is synchronised with the toggle, with a
        blackout of three cycles, and one reset value for both sides.
-     - Bench ``thresholds`` and ``resets``, the four-state check after
-       power-up.
+     - Bench ``thresholds``, ``resets`` and ``crossing``, the four-state
+       check (``make xcheck``) after power-up and after each reset alone.
+       State: all pass, and the bench runs also pass on the synthesised
+       netlist from three random starts. On the RTL most random starts
+       stop on an assertion before the first reset (TCC testbench, Known
+       misses).
    * - R11
      - Handshake outputs stayed high after the reset pin fell, and were
        unknown at power-up.
      - high
      - The handshake outputs are forced low from the synchronised reset,
        and every clock-gate enable is ORed with the reset.
-     - Bench ``resets``, four-state check.
+     - Bench ``resets``, four-state check (``make xcheck``). State: both
+       pass.
 
 Second review
 -------------
@@ -126,7 +135,9 @@ Second review
      - After each core reset, with the ring out of reset, the core copies
        the holding register once. A core reset alone therefore reloads the
        last update instead of the reset values.
-     - Bench ``resets``. Fixed in the specification before the RTL.
+     - Bench ``resets`` and ``crossing`` (update while the core is in
+       reset). Fixed in the specification before the RTL. State: both
+       pass.
    * - S3
      - A reset pin falling in mid-cycle drops the handshake outputs inside
        the receivers' window, and the ring's toggle and reset state can
@@ -137,10 +148,12 @@ Second review
        edges, and the ring's reset state leads its cleared toggle by one
        ring cycle.
      - Bench ``resets``. Fixed in the specification before the RTL.
+       State: passes.
    * - S4
      - With the record store full, a group can send eight updates, against a
        planned four and a queue of seven.
      - high
      - A shared cell without a record stays wholly with its own label. Each
        queue holds two groups of eight.
-     - Model ``test_s4_record_overflow_group``, bench ``overflow``.
+     - Model ``test_s4_record_overflow_group``, bench ``overflow``. State:
+       both pass.

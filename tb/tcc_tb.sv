@@ -128,12 +128,16 @@ module tcc_tb;
   longint max_region_cycles = 0;
   int regions_timed = 0;
 
+  // Zero fill after an early tlast keeps cell_tready low for the beats left.
+  int fill_left = 0;
+
   function automatic void take_beat(logic last);
     beats_accepted++;
     last_progress = cycle;
     if (discarding) begin
       if (last) discarding = 1'b0;
     end else if (last || beat_index == 127) begin
+      if (beat_index < 127) fill_left = 127 - beat_index;
       regions_sent++;
       region_end_cycles.push_back(cycle);
       beat_index = 0;
@@ -197,6 +201,20 @@ module tcc_tb;
     regions_sent = trailers_received;
     beat_index = 0;
     discarding = 1'b0;
+    fill_left = 0;
+  endfunction
+
+  // The ingest must be ready whenever the set it fills next is free. That set
+  // is surely free once the region two before the next one has sent its
+  // trailer, so the bench asks for cell_tready only then, or in mid-region,
+  // or while beats are discarded. After a core reset it may rise one edge
+  // later, so the count starts below zero there.
+  int ready_owed_edges = 0;
+
+  function automatic bit ready_owed();
+    if (fill_left > 0) return 1'b0;
+    if (beat_index != 0 || discarding) return 1'b1;
+    return regions_sent - trailers_received <= 1;
   endfunction
 
   // Core port monitor
@@ -235,10 +253,17 @@ module tcc_tb;
         if (clus_valid !== 1'b0) fail("clus_valid high while the core is in reset");
         if (clus_last !== 1'b0) fail("clus_last high while the core is in reset");
         presented = 1'b0;
+        ready_owed_edges = -1;
       end else begin
         if (presented && (clus_valid !== 1'b1 || {clus_last, clus_data} !== presented_word))
           fail($sformatf("cluster word changed before it was taken: held last=%0b data=%016h, now valid=%b last=%b data=%016h",
                          presented_word[64], presented_word[63:0], clus_valid, clus_last, clus_data));
+        if (ready_owed()) ready_owed_edges++;
+        else if (ready_owed_edges > 0) ready_owed_edges = 0;
+        if (ready_owed_edges > 0 && cell_tready !== 1'b1)
+          fail($sformatf("cell_tready low with a free set for the next beat (%0d regions in, %0d answered, beat %0d)",
+                         regions_sent, trailers_received, beat_index));
+        if (fill_left > 0) fill_left--;
         if (cell_tvalid && cell_tready === 1'b1) take_beat(cell_tlast);
         if (clus_valid === 1'b1 && clus_ready) take_word({clus_last, clus_data});
         presented = (clus_valid === 1'b1) && !clus_ready;
@@ -964,6 +989,7 @@ module tcc_tb;
   // Threshold crossing
   task automatic run_crossing();
     logic [47:0] word;
+    int trailers_before;
 
     flush_on_reset = 1'b1;
     power_up();
@@ -991,6 +1017,32 @@ module tcc_tb;
     set_pending(word);
     send_probe();
     wait_idle();
+
+    // An update that lands in the first group cycles of a region, while the
+    // next region already waits in the other set, must not reach the region
+    // in progress. The cluster stream is held until the third region is in,
+    // and the update edge follows the first region's trailer, which is taken
+    // just after the second region starts.
+    note("update just after a region starts, with the next region waiting");
+    word = new_thresholds();
+    ring_shift_word(word);
+    trailers_before = trailers_received;
+    ready_force = 1;
+    send_probe();
+    stage_probe(pending_thresholds, word, previous_thresholds);
+    commit_probe();
+    send_region(0);
+    stage_probe(word, pending_thresholds, previous_thresholds);
+    commit_probe();
+    send_region(0);
+    ready_force = 2;
+    wait (trailers_received != trailers_before);
+    @(negedge ring_clk);
+    ring_pulse_update();
+    wait_core(20);
+    set_pending(word);
+    wait_idle();
+    ready_force = 0;
 
     // ring reset alone keeps the core thresholds, and a core reset after it
     // takes the holding register's reset value
