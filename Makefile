@@ -9,6 +9,7 @@ CONFIG := signoff/tcc.toml
 all: place
 
 include tools/tools.mk
+include tools/verify.mk
 
 # Model and generated cases
 model-test:
@@ -25,7 +26,7 @@ front:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 4
 
 # What CI runs on every landing
-TEST_STEPS := model-test cases-check front place check-floorplan equivalence early
+TEST_STEPS := model-test cases-check front xcheck place check-floorplan scan-sim equivalence early
 
 test: $(TEST_STEPS)
 	@echo "ci: $(words $(TEST_STEPS)) passed, 0 failed"
