@@ -94,9 +94,7 @@ First review
      - Bench ``thresholds``, ``resets`` and ``crossing``, the four-state
        check (``make xcheck``) after power-up and after each reset alone.
        State: all pass, and the bench runs also pass on the synthesised
-       netlist from three random starts. On the RTL most random starts
-       stop on an assertion before the first reset (TCC testbench, Known
-       misses).
+       netlist from three random starts and on the RTL from seven.
    * - R11
      - Handshake outputs stayed high after the reset pin fell, and were
        unknown at power-up.

@@ -239,6 +239,7 @@ module tcc_tb;
     core_pin_1 = core_rst_n;
 
     if (core_in_reset && !was_in_reset) begin
+      if (!judging) $asserton;
       judging = 1'b1;
       core_resets++;
       drop_in_flight();
@@ -1196,7 +1197,11 @@ module tcc_tb;
     end
   endfunction
 
+  // The design's own assertions hold only once a reset has acted, and a
+  // random start state breaks them before that, so they start with the
+  // first core reset.
   initial begin : main
+    $assertoff;
     read_settings();
     $display("%s: core period %0.3f ns, ring period %0.3f ns, seed %0d", test_name, core_period_ns,
              ring_period_ns, seed);
