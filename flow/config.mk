@@ -17,6 +17,13 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
+# Repair times setup at SS and hold at SS and FF. The register file has a
+# typical view only, so both corners read it.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(TCC_ROOT)/flow/parasitics.tcl
+
 # floorplan: a box 3a by 2a with a = 82 um, less the north-east quarter
 export DIE_AREA = 0 0 246 164
 export CORE_AREA = 1.08 1.08 244.92 162.92
@@ -40,8 +47,26 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# clock tree
+export PRE_CTS_TCL = $(TCC_ROOT)/flow/cts_detach.tcl
+export POST_CTS_TCL = $(TCC_ROOT)/flow/cts_repair.tcl
+# Left unbounded the tree trades skew for slack. 30 ps is what sign-off
+# allows between the registers on a port path. The clock nets keep the
+# default spacing, because the doubled spacing of the gated subtrees' roots
+# took a third of the tracks where global routing overflowed.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 30 -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+# The flow drops SDC_FILE after the floorplan, and the tree's hook reads the
+# constraints again under a name of our own.
+export TCC_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 5
+
 # routing: signals on M2 to M7, M8 and M9 carry supply only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_GLOBAL_ROUTE_TCL = $(TCC_ROOT)/flow/global_route.tcl
+
+# final report
+export POST_FINAL_REPORT_TCL = $(TCC_ROOT)/flow/report_final.tcl
 
 export SKIP_REPORT_METRICS = 1

@@ -47,6 +47,30 @@ the first column. Figures are at SS unless a row says otherwise.
      - f4d127b, with faults
      - Each of the flow's own checks and the equivalence recipe run on one
        bad input: each one failed.
+   * - `route-cts <2026-12-23-route-cts.rst>`_
+     - 2026-12-23
+     - uncommitted
+     - Clock trees with the register files re-hung on ungated leaves, repair
+       at SS and FF: latency 367 to 387 ps, builder skew 20.2 ps, setup
+       +9.7 ps, hold +0.9 ps, 6,063 hold buffers.
+   * - `route-grt <2026-12-23-route-grt.rst>`_
+     - 2026-12-23
+     - uncommitted
+     - Global route: overflow of 133 at the inner corner cleared with the
+       default clock spacing, a 5 ps hold margin and a 0.10 routing
+       reserve. 23% of tracks used, hold buffers 15,700 to 10,800.
+   * - `route-drt <2026-12-23-route-drt.rst>`_
+     - 2026-12-23
+     - uncommitted
+     - Detailed route: the first router left 1,862 markers at the register
+       file pins, OpenROAD's routed clean in 66 min.
+   * - `route-1 <2026-12-23-route-1.rst>`_
+     - 2026-12-23
+     - uncommitted flow on b5afab6
+     - First full pass and whole sign-off: SIGNOFF FAIL, 19 checks pass.
+       Setup +18.9 ps at SS, hold -2.4 ps at FF (15 endpoints), IR drop
+       45.1% and 69.0%, 2,219 DRC markers in the grid's vias, clock slew
+       248.6 ps at TT, port skew 71.1 ps, 102.4 mW, 88,343 cells.
 
 ``place.png`` is generated: ``make place`` draws it from the placed DEF with
 ``flow/picture.tcl`` into ``build/flow/place.png``, and the copy here is from

@@ -1,0 +1,24 @@
+# Detailed routing of the globally routed design in OpenROAD, from the DEF
+# and the route guides. Run by openroad with ROUTE_DEF, ROUTE_GUIDES,
+# ROUTE_OUT (the routed DEF), ROUTE_REPORT (markers left) and NUM_CORES in
+# the environment.
+
+set platform $::env(FLOW_HOME)/platforms/asap7/lef
+read_lef $platform/asap7_tech_1x_201209.lef
+foreach flavour {L SL R} {
+    read_lef $platform/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform/fakeregfile_128x64.lef
+read_def $::env(ROUTE_DEF)
+read_guides $::env(ROUTE_GUIDES)
+
+set_thread_count $::env(NUM_CORES)
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $::env(ROUTE_REPORT) -droute_end_iter 64 -verbose 1
+
+if {![design_is_routed]} {
+    error "the design has unrouted nets"
+}
+check_antennas
+write_def $::env(ROUTE_OUT)
+puts "detail_route: finished"

@@ -1,0 +1,12 @@
+# Wire values for every stage: the platform's, with two changes.
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform prices clock wires at 51 ohm/um, but the tree is routed on M5
+# and above (19 ohm/um).
+set_wire_rc -clock -layer M5
+
+# M8 and M9 carry only the supply straps. The platform gives them no
+# resistance, which stops the drop analysis of the final report.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
