@@ -169,3 +169,5 @@ comma := ,
 # constraints and taps of the placed design against the sign-off limits
 early: $(PLACED).def
 	signoff run signoff/tcc.toml --early $(PLACED).def
+
+include tools/route.mk

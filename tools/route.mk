@@ -1,0 +1,162 @@
+# Recipes from the placed design to the routed layout and its GDS (laypnr
+# under ORFS), the clock check, the hand-off views and the sign-off runs that
+# judge a layout. tools.mk includes this file at its end.
+
+CTS_HOOKS := flow/cts_detach.tcl flow/cts_repair.tcl
+ROUTE_SCRIPTS := $(CTS_HOOKS) flow/global_route.tcl flow/detail_route.tcl flow/routed_db.tcl flow/report_final.tcl \
+	flow/clock_report.tcl flow/views.tcl
+
+# No stage up to placement reads these, so they stay out of its stamps.
+FLOW_HOOKS := $(filter-out $(ROUTE_SCRIPTS),$(FLOW_HOOKS))
+
+# Each call names the stage before it as old, so that ORFS never goes back
+# past the stage it was asked for.
+ROUTE_ORFS := $(ORFS) -o $(CURDIR)/$(PLACED).odb
+FINAL := $(RESULTS)/6_final
+
+.PHONY: cts global-route detailed-route eco final route check-clocks views signoff-timing
+
+# clock tree, with the resizing and detailed placement before it
+cts: $(RESULTS)/4_cts.odb
+
+$(FLOW_DIR)/cts.sha256: STAMP_INPUTS = $(PLACED).odb $(RESULTS)/2_floorplan.sdc flow/config.mk flow/parasitics.tcl $(CTS_HOOKS) $(CONSTRAINTS)
+$(FLOW_DIR)/cts.sha256: $(PLACED).odb
+
+$(RESULTS)/4_cts.odb: $(FLOW_DIR)/cts.sha256
+	rm -f $(RESULTS)/3_4_* $(RESULTS)/3_5_* $(RESULTS)/3_place.* $(RESULTS)/[456]_* \
+		$(LOGS)/3_4_* $(LOGS)/3_5_* $(LOGS)/[456]_* $(REPORTS)/[456]_*
+	$(ROUTE_ORFS) $(CURDIR)/$@ $(CURDIR)/$(RESULTS)/4_cts.sdc
+	tools/flow_check.sh $(LOGS)/3_4_*.log $(LOGS)/3_5_*.log $(LOGS)/4_*.log || { rm -f $@; exit 1; }
+
+# global route with its repairs, failed on any overflow
+global-route: $(RESULTS)/5_1_grt.odb
+
+$(FLOW_DIR)/grt.sha256: STAMP_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/parasitics.tcl flow/global_route.tcl
+$(FLOW_DIR)/grt.sha256: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/5_1_grt.odb: $(FLOW_DIR)/grt.sha256
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_* $(LOGS)/5_* $(LOGS)/6_* $(REPORTS)/5_* $(REPORTS)/6_*
+	$(ROUTE_ORFS) -o $(CURDIR)/$(RESULTS)/4_cts.odb $(CURDIR)/$@
+	tools/flow_check.sh $(LOGS)/5_1_*.log || { rm -f $@; exit 1; }
+	@grep -A12 'GRT-0096' $(LOGS)/5_1_grt.log | grep '^Total' | tee $(REPORTS)/grt_overflow.txt
+	@test -s $(REPORTS)/grt_overflow.txt && ! grep -v ' 0$$' $(REPORTS)/grt_overflow.txt > /dev/null || \
+		{ echo "global route: overflow"; rm -f $@; exit 1; }
+
+# Detailed route in OpenROAD, then fillers in the flow. laypnr's router left
+# shorts against the register files' supply pins, which extraction refuses,
+# so OpenROAD's router stands in for this step.
+detailed-route: $(RESULTS)/5_route.odb
+
+$(FLOW_DIR)/droute.sha256: STAMP_INPUTS = $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/detail_route.tcl
+$(FLOW_DIR)/droute.sha256: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_2_route.def: $(FLOW_DIR)/droute.sha256 $(RESULTS)/5_1_grt.def
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_* \
+		$(LOGS)/5_2_* $(LOGS)/5_3_* $(LOGS)/6_* $(REPORTS)/5_route_drc* $(REPORTS)/6_*
+	ROUTE_DEF=$(RESULTS)/5_1_grt.def ROUTE_GUIDES=$(RESULTS)/route.guide ROUTE_OUT=$@.new \
+	ROUTE_REPORT=$(REPORTS)/5_route_drc.rpt \
+		$(OPENROAD) -no_splash -exit flow/detail_route.tcl > $(LOGS)/5_2_route.log 2>&1 || { tail $(LOGS)/5_2_route.log; exit 1; }
+	tools/flow_check.sh $(LOGS)/5_2_route.log
+	@grep -q '^detail_route: finished' $(LOGS)/5_2_route.log || { echo "detailed route did not finish"; exit 1; }
+	mv $@.new $@
+
+$(FLOW_DIR)/fill.sha256: STAMP_INPUTS = $(RESULTS)/5_2_route.def flow/config.mk flow/parasitics.tcl flow/routed_db.tcl
+$(FLOW_DIR)/fill.sha256: $(RESULTS)/5_2_route.def
+
+$(RESULTS)/5_route.odb: $(FLOW_DIR)/fill.sha256
+	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_* $(LOGS)/5_3_* $(LOGS)/6_*
+	ROUTED_DEF=$(RESULTS)/5_2_route.def ROUTED_ODB=$(RESULTS)/5_2_route.odb \
+		$(LAYPNR) -exit flow/routed_db.tcl > $(LOGS)/5_2_route_db.log 2>&1 || { tail $(LOGS)/5_2_route_db.log; exit 1; }
+	$(ROUTE_ORFS) -o $(CURDIR)/$(RESULTS)/5_1_grt.odb -o $(CURDIR)/$(RESULTS)/5_2_route.odb \
+		$(CURDIR)/$@ $(CURDIR)/$(RESULTS)/5_route.sdc
+	tools/flow_check.sh $(LOGS)/5_2_route_db.log $(LOGS)/5_3_*.log || { rm -f $@; exit 1; }
+	@echo "detailed route: $$(grep -c '^violation type' $(REPORTS)/5_route_drc.rpt) markers left, listed in $(REPORTS)/5_route_drc.rpt"
+
+# ECO on the routed design for the last setup and hold misses, with
+# laypnr's repair on extracted wires. The final stage starts from it with
+# ECO=1.
+eco: $(RESULTS)/5_4_eco.odb
+
+$(FLOW_DIR)/eco.sha256: STAMP_INPUTS = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/parasitics.tcl tools/eco.tcl
+$(FLOW_DIR)/eco.sha256: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_4_eco.odb: $(FLOW_DIR)/eco.sha256
+	rm -f $@ $(LOGS)/5_4_eco.log
+	$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/tools/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	tools/flow_check.sh $(LOGS)/5_4_eco.log || { rm -f $@; exit 1; }
+	@grep -q '^eco: finished' $(LOGS)/5_4_eco.log || { echo "eco did not finish"; rm -f $@; exit 1; }
+
+# final report with extraction and drop analysis, DEF, netlist and GDS
+final: $(FINAL).def $(FINAL).gds
+
+ECO ?= 0
+FINAL_SOURCE := $(RESULTS)/$(if $(filter 1,$(ECO)),5_4_eco.odb,5_route.odb)
+
+$(FLOW_DIR)/final.sha256: STAMP_INPUTS = $(FINAL_SOURCE) $(RESULTS)/5_route.sdc flow/config.mk flow/parasitics.tcl flow/report_final.tcl
+$(FLOW_DIR)/final.sha256: $(FINAL_SOURCE)
+
+$(FINAL).def: $(FLOW_DIR)/final.sha256
+	rm -f $(RESULTS)/6_* $(LOGS)/6_* $(REPORTS)/6_* $(REPORTS)/final_*
+	cp $(FINAL_SOURCE) $(RESULTS)/6_1_fill.odb
+	cp $(RESULTS)/5_route.sdc $(RESULTS)/6_1_fill.sdc
+	$(ROUTE_ORFS) -o $(CURDIR)/$(RESULTS)/6_1_fill.odb -o $(CURDIR)/$(RESULTS)/6_1_fill.sdc $(CURDIR)/$(LOGS)/6_report.log
+	tools/flow_check.sh $(LOGS)/6_*.log || { rm -f $@; exit 1; }
+	@grep -q '^report_final: finished' $(LOGS)/6_report.log || { echo "final report did not finish"; rm -f $@; exit 1; }
+	@cat $(REPORTS)/final_summary.txt
+
+$(FINAL).gds: $(FINAL).def
+	$(ROUTE_ORFS) -o $(CURDIR)/$(LOGS)/6_report.log -o $(CURDIR)/$(FINAL).def $(CURDIR)/$@
+	@! grep -n -E 'ERROR|Error' $(LOGS)/6_1_merge.log || { rm -f $@; exit 1; }
+	@test -s $@
+
+$(FLOW_DIR)/final.png: $(FINAL).def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL).def PICTURE_PNG=$@ \
+		$(OPENROAD) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/final_picture.log 2>&1 || { tail $(FLOW_DIR)/final_picture.log; exit 1; }
+	@test -s $@
+
+route: $(FINAL).def $(FINAL).gds $(FLOW_DIR)/final.png
+
+# Clock insertion delay and skew over every register and register-file clock
+# pin, and the buffers in front of the register files, at SS and FF
+check-clocks: $(FINAL).def
+	@status=0; for corner in SS FF; do \
+		CHECK_DEF=$(FINAL).def CHECK_SPEF=$(FINAL).spef CHECK_SDC=constraints/tcc_func.sdc \
+		CHECK_CORNER=$$corner CHECK_CONFIG=flow/config.mk CHECK_REPORT=$(REPORTS)/clocks_$$corner.txt \
+			$(OPENROAD) -no_splash -exit flow/clock_report.tcl > $(FLOW_DIR)/check_clocks_$$corner.log 2>&1 || status=1; \
+		grep -q '^clock_report: 0 failures' $(FLOW_DIR)/check_clocks_$$corner.log || status=1; \
+		echo "== $$corner"; cat $(REPORTS)/clocks_$$corner.txt || status=1; \
+	done; exit $$status
+
+# hand-off views: one session a corner for the timing models
+VIEWS := $(BUILD)/views
+VIEWS_LIBS_slow := $(TCC_LIBS)
+VIEWS_LIBS_fast := $(subst _SS_,_FF_,$(TCC_LIBS))
+
+views: $(VIEWS)/tcc_slow.lib $(VIEWS)/tcc_fast.lib $(VIEWS)/tcc.lef $(VIEWS)/tcc.sdc \
+	$(VIEWS)/tcc.v $(VIEWS)/tcc.spef $(VIEWS)/tcc.gds
+
+$(VIEWS)/tcc_%.lib: $(FINAL).def flow/views.tcl $(CONSTRAINTS)
+	mkdir -p $(VIEWS)
+	VIEWS_ODB=$(FINAL).odb VIEWS_LIBS='$(VIEWS_LIBS_$*)' VIEWS_SDC=constraints/tcc_views.sdc \
+	VIEWS_SPEF=$(FINAL).spef VIEWS_CORNER=$* VIEWS_DIR=$(VIEWS) \
+		$(LAYPNR) -exit flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 || { tail $(VIEWS)/views_$*.log; exit 1; }
+	tools/flow_check.sh $(VIEWS)/views_$*.log || { rm -f $@; exit 1; }
+	@grep -q '^views: $* written' $(VIEWS)/views_$*.log || { echo "views: $* did not finish"; rm -f $@; exit 1; }
+
+$(VIEWS)/tcc.lef $(VIEWS)/tcc.sdc: $(VIEWS)/tcc_slow.lib
+
+$(VIEWS)/tcc.v: $(FINAL).def
+	mkdir -p $(VIEWS)
+	cp $(FINAL).v $@
+
+$(VIEWS)/tcc.spef: $(FINAL).def
+	mkdir -p $(VIEWS)
+	cp $(FINAL).spef $@
+
+$(VIEWS)/tcc.gds: $(FINAL).gds
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+# the sign-off groups that judge one layout against another
+signoff-timing: $(FINAL).def $(FINAL).gds
+	$(SIGNOFF) run $(CONFIG) --only slack,electrical,clocks --out $(BUILD)/so_slack
