@@ -23,7 +23,7 @@ cases-check:
 
 # Sign-off groups that need only the sources
 front:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 4
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4
 
 # What CI runs on every landing
 TEST_STEPS := model-test cases-check front xcheck place check-floorplan scan-sim equivalence early
@@ -33,9 +33,16 @@ test: $(TEST_STEPS)
 
 ci: test
 
-# Full sign-off from a clean build
+# Full sign-off from a clean build: our own checks, then the command. Every
+# step runs even when an earlier one fails, and any failure fails the target.
 signoff: route
-	$(SIGNOFF) run $(CONFIG)
+	@status=0; \
+	for step in check-floorplan check-clocks xcheck; do \
+		$(MAKE) --no-print-directory $$step || status=1; \
+	done; \
+	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(FINAL).odb || status=1; \
+	$(SIGNOFF) run $(CONFIG) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*
