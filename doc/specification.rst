@@ -509,9 +509,25 @@ quarter cut away for the link deserializer. The L covers ``4.5 a^2``. The plan
 took about 8,900 um2 of cells and 2,810 um2 of macros at 54% utilisation,
 which gave ``a`` of about 70 um. The first placement of the full design has
 13,685 um2 of cells (scan flip-flops, taps and placement buffers included)
-and 2,809 um2 of macros, so 54% needs 30,540 um2 and ``a`` = 82 um. Until
-RTL freeze the box is therefore 246 by 164 um (30,258 um2 over the L, 54.5%
-used). The outline is fixed at RTL freeze from the frozen design's area.
+and 2,809 um2 of macros, so 54% needs 30,540 um2 and ``a`` = 82 um.
+
+The RTL is frozen at commit 11a38ce, the last change under ``rtl/``. Its
+synthesis gives 11,387 um2 of standard cells and 2,809 um2 of macros
+(14,196 um2). At 54% that alone would need an L of 26,290 um2 and ``a`` of
+76.4 um. The swap to scan flip-flops and the repair buffers of placement add
+2,298 um2 (20% of the standard cells), so the outline is fixed from the placed area instead:
+
+==========================  ============================
+Item                        Value
+==========================  ============================
+``a``                       82 um
+box (``die_area_um2``)      246 by 164 um, 40,344 um2
+L                           30,258 um2
+notch                       (123, 82) to (246, 164) um
+placed utilisation of L     54.5%
+==========================  ============================
+
+Later RTL changes need a reason from a report, a review or a failing test.
 
 ==========================  ===========================================================
 Place                       Contents
