@@ -37,7 +37,7 @@ ci: test
 # step runs even when an earlier one fails, and any failure fails the target.
 signoff: route
 	@status=0; \
-	for step in check-floorplan check-clocks xcheck; do \
+	for step in check-floorplan check-clocks check-final xcheck; do \
 		$(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(FINAL).odb || status=1; \

@@ -71,6 +71,11 @@ the first column. Figures are at SS unless a row says otherwise.
        Setup +18.9 ps at SS, hold -2.4 ps at FF (15 endpoints), IR drop
        45.1% and 69.0%, 2,219 DRC markers in the grid's vias, clock slew
        248.6 ps at TT, port skew 71.1 ps, 102.4 mW, 88,343 cells.
+   * - `check-faults-2 <2026-12-23-check-faults-2.rst>`_
+     - 2026-12-23
+     - uncommitted check, with faults
+     - The final-layout check (SLVT share, stall slack) passed on the first
+       routed layout and failed on a bad DEF and constraints.
 
 ``place.png`` is generated: ``make place`` draws it from the placed DEF with
 ``flow/picture.tcl`` into ``build/flow/place.png``, and the copy here is from
