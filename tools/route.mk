@@ -160,3 +160,11 @@ $(VIEWS)/tcc.gds: $(FINAL).gds
 # the sign-off groups that judge one layout against another
 signoff-timing: $(FINAL).def $(FINAL).gds
 	$(SIGNOFF) run $(CONFIG) --only slack,electrical,clocks --out $(BUILD)/so_slack
+
+# SLVT share and stall slack of the routed design
+check-final: $(FINAL).def
+	@CHECK_DEF=$(FINAL).def CHECK_SPEF=$(FINAL).spef CHECK_SDC=constraints/tcc_func.sdc \
+		CHECK_REPORT=$(REPORTS)/check_final.txt \
+		$(OPENROAD) -no_splash -exit flow/check_final.tcl > $(FLOW_DIR)/check_final.log 2>&1; status=$$?; \
+		cat $(REPORTS)/check_final.txt 2>/dev/null || status=1; \
+		grep -q '^check_final: 0 failures' $(FLOW_DIR)/check_final.log && test $$status -eq 0
