@@ -76,7 +76,16 @@ the first column. Figures are at SS unless a row says otherwise.
      - uncommitted check, with faults
      - The final-layout check (SLVT share, stall slack) passed on the first
        routed layout and failed on a bad DEF and constraints.
+   * - `route-2 <2026-12-23-route-2.rst>`_
+     - 2026-12-23
+     - 1bd9296
+     - Second full pass with M7 straps and clock buffers at the register
+       files, and whole sign-off with ``--record``: SIGNOFF FAIL on hold
+       alone (-1.0 ps at FF, 3 endpoints), sdc open. Setup +14.3 ps, IR
+       1.31%, DRC 0, clock slew 49.5 ps, 102.2 mW, 87,819 cells.
 
 ``place.png`` is generated: ``make place`` draws it from the placed DEF with
 ``flow/picture.tcl`` into ``build/flow/place.png``, and the copy here is from
-the run ``place-a82``.
+the run ``place-a82``. ``final.png`` is drawn the same way by ``make route``
+from the final DEF of ``route-2``. ``signoff.csv`` is written by sign-off's
+``--record`` run of ``route-2``.

@@ -9,41 +9,53 @@ ten 128 x 64 register files, in an L-shaped outline whose north-east quarter
 is left to the link deserializer. Thresholds arrive over a slow
 configuration ring (`ring_clk`, 10 ns).
 
-![Placed layout](runs/place.png)
+![Routed layout](runs/final.png)
 
-The picture is the placed design (run `place-a82`): the eight bank macros at
+The picture is the routed design (run `route-2`): the eight bank macros at
 the north and south edges of the west column, the record and accumulator
-stores at the west end of the south-east quarter, and the cut-away notch.
+stores at the west end of the south-east quarter, the supply straps, and
+the cut-away notch. `runs/place.png` shows the placement alone.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Region interval at 8 lanes | at most 2,700 cycles | 2,286 cycles | `front-1`, f4d127b |
-| Clock, setup at SS after placement | 889 ps, WNS within about -45 ps | WNS -7.9 ps, TNS -11.0 ps | `place-a82`, f4d127b |
-| Hold at SS after placement (ideal clocks) | no miss | WNS +28.3 ps | `place-a82`, f4d127b |
-| Cells | about 50,000 (estimate), at most 100,000 | 68,755 synthesized, 74,761 placed | `synth-1`, `place-a82` |
-| Utilisation over the L | 54% | 54.5% | `place-a82`, f4d127b |
-| SLVT share of cells | at most 35% | 4.9% | `place-a82`, f4d127b |
-| Line and branch coverage | at least 90% | 99.4% and 97.5% | `coverage-1`, f4d127b |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 | `mutants-1`, f4d127b |
-| Placed netlist equal to the RTL | proof | equivalent | `place-a82`, f4d127b |
-| Sign-off | SIGNOFF PASS | not run in full yet | |
+| Region interval at 8 lanes | at most 2,700 cycles | 2,286 cycles | `route-2`, 1bd9296 |
+| Setup at SS, 889 ps, every mode | no miss | WNS +14.3 ps | `route-2`, 1bd9296 |
+| Hold at SS, TT and FF | no miss | +10.4, +4.9, **-1.0 ps** (3 endpoints at FF) | `route-2`, 1bd9296 |
+| Placed setup at SS (trial netlist) | within about -45 ps | WNS -7.9 ps, TNS -11.0 ps | `place-a82`, f4d127b |
+| Cells | about 50,000 (estimate), at most 100,000 | 68,745 synthesized, 87,819 placed with buffers | `route-2`, 1bd9296 |
+| Outline | box 3:2, NE quarter cut | 246 by 164 um, 40,344 um2 | `route-2`, 1bd9296 |
+| Utilisation over the L | 54% | 54.5% after placement | `place-a82`, f4d127b |
+| SLVT share of cells | at most 35% | 6.8% | `route-2`, 1bd9296 |
+| Static IR drop at SS | at most 3% | 1.17% VDD, 1.31% VSS | `route-2`, 1bd9296 |
+| DRC, LVS, routing | clean | 0 markers, LVS pass, 0 router markers | `route-2`, 1bd9296 |
+| Clock skew, own check over all sinks | 30 ps (the tree's bound) | **66.8 ps** at SS | `route-2`, 1bd9296 |
+| Power at TT, workload | none set | 102.2 mW, 91.8 mW of it in the register files | `route-2`, 1bd9296 |
+| Line and branch coverage | at least 90% | 99.4% and 97.5% | `route-2`, 1bd9296 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `route-2`, 1bd9296 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: slack (hold at FF), sdc open | `route-2`, 1bd9296 |
 
 Every run is listed in [runs/README.rst](runs/README.rst), with a record of
 each one that decided something.
 
 ## Status
 
-Closed: the specification, reference model, full RTL, testbench, constraints
-for the three modes, and the flow through placement on the designed
-floorplan, with placed timing at SS within 8 ps of the period.
+The block is **not signed off**. The RTL is frozen at commit 11a38ce. The
+whole flow runs from the RTL to a routed, filled GDS, and the last whole
+sign-off run passed 26 checks, among them equivalence, crossings,
+gate-level simulation, DRC, LVS, IR drop, clocks and electrical rules.
+What is open is listed in `signoff/pending` with its figure:
 
-Open: the clock trees, routing, GDS and the first whole sign-off run. The
-design is **not signed off**. The items that sign-off is known to fail are
-listed in `signoff/pending` with their reasons. The cell count is 37% over
-the plan's estimate of 50,000 (see `runs/2026-12-23-synth-1.rst` for the
-breakdown by unit).
+* hold at FF misses by 1.0 ps at three scan inputs; the ECO stage that
+  mends it left router markers, so it is not in the final layout;
+* the limits give the scan ports a budget in shift mode only, so the zero
+  budgets that the SDC gives them in func and ring fail sign-off's sdc
+  items (a gap in the limits, not in the design);
+* our own clock check reads 66.8 ps of skew over all sinks against the
+  tree's 30 ps bound;
+* the cell count is 37% over the plan's estimate of 50,000 (see
+  `runs/2026-12-23-synth-1.rst` for the breakdown by unit).
 
 The TCC is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -63,15 +75,21 @@ The test command, which CI runs:
     make test
 
 It runs the model's tests, checks that the generated bench cases are up to
-date, runs sign-off's lock, design, bench and mutant checks, takes the flow
+date, runs sign-off's lock, design, bench, coverage and mutant checks and
+the four-state reset check, takes the flow
 through global placement (failing on an unconstrained endpoint, a constraint
 that matches nothing, an illegal macro or an open supply), holds the placed
-design to the floorplan and scan targets, proves the placed netlist equal to
-the RTL, and runs sign-off's early checks on the placed DEF.
+design to the floorplan and scan targets, shifts a pattern through the 16
+scan chains of the placed netlist, proves the placed netlist equal to the
+RTL, and runs sign-off's early checks on the placed DEF.
 
-Other targets: `make synth`, `make floorplan`, `make place`,
-`make check-floorplan`, `make equivalence`, `make early`, and
-`make signoff` for the whole sign-off from a clean build. Results go to
+Other targets: `make synth`, `make floorplan`, `make place`, `make route`
+(clock trees, routing, fill and GDS), `make views` (LEF, Liberty, SDC, SPEF
+and netlist for hand-off), `make check-clocks`, `make check-final`, and
+`make signoff`, which rebuilds everything, runs our own checks and then
+the whole sign-off. On this machine synthesis took 12 s and the flow from the floorplan to GDS 50
+minutes on six threads (47 in detailed routing, up to 16 GB), and the whole
+sign-off 15.5 minutes. Results go to
 `build/`, which can be a link to a scratch folder.
 
 ## Contents
