@@ -63,7 +63,12 @@ First review
      - high
      - The cluster table and the update engine sit at the hub in the west
        column, and the area budget per region is checked at placement.
-     - Per-region density from the first placement, in ``runs/``.
+     - Per-region density from the first placement, in ``runs/``. State:
+       NW 48.6%, SW 49.2%, SE 51.7% in run ``place-a82``. No region holds
+       the units to a quarter, and the placer put most of the cluster
+       table in the SE quarter and the sharing units near the hub, the
+       reverse of the plan. The densities stay even, but the inner corner
+       of the L is where global routing was tightest.
    * - R7
      - A full-energy cluster needs 82 bits of sums in a 64-bit word.
      - high
@@ -83,8 +88,11 @@ First review
      - Macro inputs each need hold repair at the fast corner.
      - medium
      - Macro clock pins on the register tree, hold buffers in the estimate.
-     - Hold buffer count at the macro inputs from the first clock tree, in
-       ``runs/``. Not yet run.
+     - Hold buffer count at the macro inputs from our own clock check
+       (``make check-clocks``). State: 439 buffers for 1,440 register-file
+       inputs (0.30 an input) in run ``route-2``, where each register file
+       has a clock buffer beside its nearest ungated leaf, against 1,515 in
+       ``route-1``. No hold miss at a macro input.
    * - R10
      - A ring reset looked like an update, and a core reset's thresholds
        depended on the history of updates.
