@@ -94,6 +94,16 @@ The two reset synchronisers are not on a chain.
 Hand-off state
 --------------
 
-The block has been placed and not yet routed, so no GDS, LEF, Liberty or
-SPEF view exists for it. It is not signed off. The open items are listed in
+The block is routed, filled and merged to GDS (run ``route-2``), and
+``make views`` writes its hand-off views into ``build/views``: the LEF
+abstract, Liberty at SS and FF (each written in a session of its own, from
+constraints without the input driving cells), the SDC, the SPEF and the
+netlist. The LEF abstract is a rectangle with the notch blocked, so the chip
+must not place anything in the notch from that view alone; the notch is
+left to the link deserializer by plan. Setup meets at SS with 14 ps to
+spare, and hold misses by 1.0 ps at FF at three scan inputs inside the
+block, so the block is not signed off. The open items are listed in
 ``signoff/pending`` and in the README's status.
+
+Power at TT over the workload is 102 mW, of which 92 mW are the register
+files' own figures, and the static drop at SS is 1.3%.
