@@ -98,9 +98,9 @@ The block is routed, filled and merged to GDS (run ``route-2``), and
 ``make views`` writes its hand-off views into ``build/views``: the LEF
 abstract, Liberty at SS and FF (each written in a session of its own, from
 constraints without the input driving cells), the SDC, the SPEF and the
-netlist. The LEF abstract is a rectangle with the notch blocked, so the chip
-must not place anything in the notch from that view alone; the notch is
-left to the link deserializer by plan. Setup meets at SS with 14 ps to
+netlist. The LEF abstract is a rectangle with the notch blocked. A chip that places the
+link deserializer in the notch needs an abstract with the notch left open,
+which the flow does not write yet. Setup meets at SS with 14 ps to
 spare, and hold misses by 1.0 ps at FF at three scan inputs inside the
 block, so the block is not signed off. The open items are listed in
 ``signoff/pending`` and in the README's status.
