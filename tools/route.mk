@@ -3,7 +3,7 @@
 # judge a layout. tools.mk includes this file at its end.
 
 CTS_HOOKS := flow/cts_detach.tcl flow/cts_repair.tcl
-ROUTE_SCRIPTS := $(CTS_HOOKS) flow/global_route.tcl flow/detail_route.tcl flow/routed_db.tcl flow/report_final.tcl \
+ROUTE_SCRIPTS := $(CTS_HOOKS) flow/global_route.tcl flow/detail_route.tcl flow/eco.tcl flow/routed_db.tcl flow/report_final.tcl \
 	flow/clock_report.tcl flow/views.tcl
 
 # No stage up to placement reads these, so they stay out of its stamps.
@@ -60,37 +60,45 @@ $(RESULTS)/5_2_route.def: $(FLOW_DIR)/droute.sha256 $(RESULTS)/5_1_grt.def
 	@grep -q '^detail_route: finished' $(LOGS)/5_2_route.log || { echo "detailed route did not finish"; exit 1; }
 	mv $@.new $@
 
-$(FLOW_DIR)/fill.sha256: STAMP_INPUTS = $(RESULTS)/5_2_route.def flow/config.mk flow/parasitics.tcl flow/routed_db.tcl
-$(FLOW_DIR)/fill.sha256: $(RESULTS)/5_2_route.def
+$(FLOW_DIR)/fill.sha256: STAMP_INPUTS = $(RESULTS)/5_2_eco.def flow/config.mk flow/parasitics.tcl flow/routed_db.tcl
+$(FLOW_DIR)/fill.sha256: $(RESULTS)/5_2_eco.def
 
 $(RESULTS)/5_route.odb: $(FLOW_DIR)/fill.sha256
 	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_* $(LOGS)/5_3_* $(LOGS)/6_*
-	ROUTED_DEF=$(RESULTS)/5_2_route.def ROUTED_ODB=$(RESULTS)/5_2_route.odb \
+	ROUTED_DEF=$(RESULTS)/5_2_eco.def ROUTED_ODB=$(RESULTS)/5_2_route.odb \
 		$(LAYPNR) -exit flow/routed_db.tcl > $(LOGS)/5_2_route_db.log 2>&1 || { tail $(LOGS)/5_2_route_db.log; exit 1; }
 	$(ROUTE_ORFS) -o $(CURDIR)/$(RESULTS)/5_1_grt.odb -o $(CURDIR)/$(RESULTS)/5_2_route.odb \
 		$(CURDIR)/$@ $(CURDIR)/$(RESULTS)/5_route.sdc
 	tools/flow_check.sh $(LOGS)/5_2_route_db.log $(LOGS)/5_3_*.log || { rm -f $@; exit 1; }
 	@echo "detailed route: $$(grep -c '^violation type' $(REPORTS)/5_route_drc.rpt) markers left, listed in $(REPORTS)/5_route_drc.rpt"
 
-# ECO on the routed design for the last setup and hold misses, with
-# laypnr's repair on extracted wires. The final stage starts from it with
-# ECO=1.
-eco: $(RESULTS)/5_4_eco.odb
+# Hold ECO on the routed design (flow/eco.tcl, in OpenROAD, whose router
+# laid the wires): a buffer in front of each endpoint within a margin
+# of hold at FF on extracted wires, and only the nets it cuts routed again.
+# laypnr's own routed-timing repair left router markers (run route-1).
+eco: $(RESULTS)/5_2_eco.def
 
-$(FLOW_DIR)/eco.sha256: STAMP_INPUTS = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/parasitics.tcl tools/eco.tcl
-$(FLOW_DIR)/eco.sha256: $(RESULTS)/5_route.odb
+$(FLOW_DIR)/eco.sha256: STAMP_INPUTS = $(RESULTS)/5_2_route.def flow/eco.tcl $(CONSTRAINTS)
+$(FLOW_DIR)/eco.sha256: $(RESULTS)/5_2_route.def
 
-$(RESULTS)/5_4_eco.odb: $(FLOW_DIR)/eco.sha256
-	rm -f $@ $(LOGS)/5_4_eco.log
-	$(ROUTE_ORFS) run RUN_SCRIPT=$(CURDIR)/tools/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
-	tools/flow_check.sh $(LOGS)/5_4_eco.log || { rm -f $@; exit 1; }
-	@grep -q '^eco: finished' $(LOGS)/5_4_eco.log || { echo "eco did not finish"; rm -f $@; exit 1; }
+$(RESULTS)/5_2_eco.def: $(FLOW_DIR)/eco.sha256
+	rm -f $(RESULTS)/5_2_eco.* $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_* \
+		$(LOGS)/5_2_eco.log $(LOGS)/5_2_route_db.log $(LOGS)/5_3_* $(LOGS)/6_* $(REPORTS)/5_2_eco* $(REPORTS)/6_*
+	ECO_DEF=$(RESULTS)/5_2_route.def ECO_LIBS_SS='$(TCC_LIBS)' ECO_LIBS_FF='$(subst _SS_,_FF_,$(TCC_LIBS))' \
+	ECO_SDC=constraints/tcc_flow.sdc ECO_OUT=$(RESULTS)/5_2_eco.new.def \
+	ECO_REPORT=$(REPORTS)/5_2_eco.txt ECO_MARKERS=$(REPORTS)/5_2_eco_drc.rpt \
+		$(OPENROAD) -no_splash -exit flow/eco.tcl > $(LOGS)/5_2_eco.log 2>&1 || { tail $(LOGS)/5_2_eco.log; exit 1; }
+	tools/flow_check.sh $(LOGS)/5_2_eco.log
+	@grep -q '^eco: finished' $(LOGS)/5_2_eco.log || { echo "eco did not finish"; exit 1; }
+	@! grep -q '^violation type' $(REPORTS)/5_2_eco_drc.rpt 2>/dev/null || \
+		{ echo "eco: router markers left, listed in $(REPORTS)/5_2_eco_drc.rpt"; exit 1; }
+	@cat $(REPORTS)/5_2_eco.txt
+	mv $(RESULTS)/5_2_eco.new.def $@
 
 # final report with extraction and drop analysis, DEF, netlist and GDS
 final: $(FINAL).def $(FINAL).gds
 
-ECO ?= 0
-FINAL_SOURCE := $(RESULTS)/$(if $(filter 1,$(ECO)),5_4_eco.odb,5_route.odb)
+FINAL_SOURCE := $(RESULTS)/5_route.odb
 
 $(FLOW_DIR)/final.sha256: STAMP_INPUTS = $(FINAL_SOURCE) $(RESULTS)/5_route.sdc flow/config.mk flow/parasitics.tcl flow/report_final.tcl
 $(FLOW_DIR)/final.sha256: $(FINAL_SOURCE)
