@@ -35,13 +35,15 @@ ci: test
 
 # Full sign-off from a clean build: our own checks, then the command. Every
 # step runs even when an earlier one fails, and any failure fails the target.
+# SIGNOFF_RUN_ARGS=--record writes the run's row into runs/signoff.csv.
+SIGNOFF_RUN_ARGS ?=
 signoff: route
 	@status=0; \
 	for step in check-floorplan check-clocks check-final xcheck; do \
 		$(MAKE) --no-print-directory $$step || status=1; \
 	done; \
 	$(MAKE) --no-print-directory scan-sim SCAN_ODB=$(FINAL).odb || status=1; \
-	$(SIGNOFF) run $(CONFIG) || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_RUN_ARGS) || status=1; \
 	exit $$status
 
 clean:
