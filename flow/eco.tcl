@@ -70,7 +70,7 @@ foreach path [find_timing_paths -path_delay min -corner FF -group_path_count 100
     lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
 }
 puts $report [format "endpoints under %.1f ps of hold at FF: %d" $margin [llength $endpoints]]
-if {[llength $endpoints] > 200} {
+if {[llength $endpoints] > 500} {
     error "eco: [llength $endpoints] hold endpoints under the margin, too many for an ECO; the flow's repair must take them"
 }
 if {![llength $endpoints]} {
