@@ -1,15 +1,18 @@
 # Hold ECO on the routed design, before the fillers: a delay buffer in front
 # of each endpoint whose hold slack at FF, on the extracted wires, is under
-# the margin, and only the nets that the buffers cut are routed again. Run
-# by openroad with ECO_DEF (routed DEF), ECO_LIBS_SS and ECO_LIBS_FF (each
-# corner's libraries, with the register file's one view), ECO_SDC, ECO_OUT
-# (routed DEF written), ECO_REPORT, ECO_MARKERS and NUM_CORES in the environment.
+# the margin; the cut nets get new guides from incremental global routing,
+# and the detailed router then lays every net again from the guides. Run by
+# openroad with ECO_DEF (routed DEF), ECO_GUIDES (its route guides),
+# ECO_LIBS_SS and ECO_LIBS_FF (each corner's libraries, with the register
+# file's one view), ECO_SDC, ECO_OUT (routed DEF written), ECO_REPORT,
+# ECO_MARKERS and NUM_CORES in the environment.
 #
-# The route guides are not read. With the guides of every net read, the
-# detailed router's first round counted 2.8 million violations and then
-# crashed; without them, incremental global routing gives guides to the cut
-# nets alone, and the detailed router routes those and keeps every other
-# wire.
+# Routing only the cut nets and keeping every other wire failed twice on
+# this design's DEF: with the guides of every net read, the detailed
+# router's first round counted 2.8 million violations and then crashed;
+# with guides on the cut nets alone, it reported pins not reached 15,068
+# times and crashed again. So every wire goes, and the
+# router starts from the guides, as the first detailed route did.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -25,6 +28,7 @@ foreach corner {SS FF} {
 }
 
 read_def $::env(ECO_DEF)
+read_guides $::env(ECO_GUIDES)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
@@ -140,14 +144,22 @@ foreach inst [$block getInsts] {
 }
 check_placement
 
-# The cut nets lose their wires and are routed again, globally and then in
-# detail; every other wire stays.
+# The cut nets get new guides; then every wire goes.
+global_route -end_incremental
 dict for {net _} $touched {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    if {![llength [$net getGuides]]} {
+        error "eco: net [$net getName] has no route guide"
     }
 }
-global_route -end_incremental
+set wires 0
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr wires
+    }
+}
+puts $report "nets cut: [dict size $touched], wires taken off for the new route: $wires"
+flush $report
 detailed_route -output_drc $::env(ECO_MARKERS) -droute_end_iter 64 -verbose 1
 if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
