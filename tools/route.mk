@@ -74,17 +74,18 @@ $(RESULTS)/5_route.odb: $(FLOW_DIR)/fill.sha256
 
 # Hold ECO on the routed design (flow/eco.tcl, in OpenROAD, whose router
 # laid the wires): a buffer in front of each endpoint within a margin
-# of hold at FF on extracted wires, and only the nets it cuts routed again.
+# of hold at FF on extracted wires, then the detailed route again from the
+# guides, with new guides for the nets it cuts.
 # laypnr's own routed-timing repair left router markers (run route-1).
 eco: $(RESULTS)/5_2_eco.def
 
-$(FLOW_DIR)/eco.sha256: STAMP_INPUTS = $(RESULTS)/5_2_route.def flow/eco.tcl $(CONSTRAINTS)
+$(FLOW_DIR)/eco.sha256: STAMP_INPUTS = $(RESULTS)/5_2_route.def $(RESULTS)/route.guide flow/eco.tcl $(CONSTRAINTS)
 $(FLOW_DIR)/eco.sha256: $(RESULTS)/5_2_route.def
 
 $(RESULTS)/5_2_eco.def: $(FLOW_DIR)/eco.sha256
 	rm -f $(RESULTS)/5_2_eco.* $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_* \
 		$(LOGS)/5_2_eco.log $(LOGS)/5_2_route_db.log $(LOGS)/5_3_* $(LOGS)/6_* $(REPORTS)/5_2_eco* $(REPORTS)/6_*
-	ECO_DEF=$(RESULTS)/5_2_route.def ECO_LIBS_SS='$(TCC_LIBS)' ECO_LIBS_FF='$(subst _SS_,_FF_,$(TCC_LIBS))' \
+	ECO_DEF=$(RESULTS)/5_2_route.def ECO_GUIDES=$(RESULTS)/route.guide ECO_LIBS_SS='$(TCC_LIBS)' ECO_LIBS_FF='$(subst _SS_,_FF_,$(TCC_LIBS))' \
 	ECO_SDC=constraints/tcc_flow.sdc ECO_OUT=$(RESULTS)/5_2_eco.new.def \
 	ECO_REPORT=$(REPORTS)/5_2_eco.txt ECO_MARKERS=$(REPORTS)/5_2_eco_drc.rpt \
 		$(OPENROAD) -no_splash -exit flow/eco.tcl > $(LOGS)/5_2_eco.log 2>&1 || { tail $(LOGS)/5_2_eco.log; exit 1; }
