@@ -78,8 +78,10 @@ if {[llength $endpoints] > 500} {
     error "eco: [llength $endpoints] hold endpoints under the margin, too many for an ECO; the flow's repair must take them"
 }
 if {![llength $endpoints]} {
+    # The routed DEF goes on as it is; one written from this session, after
+    # extraction, would lose the router's patches (see below).
     close $report
-    write_def $::env(ECO_OUT)
+    file copy -force $::env(ECO_DEF) $::env(ECO_OUT)
     puts "eco: finished"
     exit
 }
@@ -166,6 +168,13 @@ if {![design_is_routed]} {
 }
 check_antennas
 
+# The DEF is written before the wires are extracted again: extraction
+# re-encodes every wire as ordered paths and drops the router's patches
+# (204,809 rectangles fell to 265 on route-2's DEF), and a DEF written after
+# it failed sign-off's routing and DRC checks on minimum area and via
+# enclosure.
+write_def $::env(ECO_OUT)
+
 # slack after the route, on extracted wires
 extract
 set worst 1e30
@@ -180,6 +189,4 @@ foreach corner {SS FF} {
     }
 }
 close $report
-
-write_def $::env(ECO_OUT)
 puts "eco: finished"
