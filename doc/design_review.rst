@@ -89,10 +89,11 @@ First review
      - medium
      - Macro clock pins on the register tree, hold buffers in the estimate.
      - Hold buffer count at the macro inputs from our own clock check
-       (``make check-clocks``). State: 439 buffers for 1,440 register-file
-       inputs (0.30 an input) in run ``route-2``, where each register file
-       has a clock buffer beside its nearest ungated leaf, against 1,515 in
-       ``route-1``. No hold miss at a macro input.
+       (``make check-clocks``). State: 445 buffers for 1,440 register-file
+       inputs (0.31 an input) in run ``route-3``, six of them from the hold
+       ECO, three at each of two ``raddr_in[2]`` pins; 439 in ``route-2``, where each
+       register file first had a clock buffer beside its nearest ungated
+       leaf, against 1,515 in ``route-1``. No hold miss at a macro input.
    * - R10
      - A ring reset looked like an update, and a core reset's thresholds
        depended on the history of updates.

@@ -83,9 +83,17 @@ the first column. Figures are at SS unless a row says otherwise.
        files, and whole sign-off with ``--record``: SIGNOFF FAIL on hold
        alone (-1.0 ps at FF, 3 endpoints), sdc open. Setup +14.3 ps, IR
        1.31%, DRC 0, clock slew 49.5 ps, 102.2 mW, 87,819 cells.
+   * - `route-3 <2026-12-23-route-3.rst>`_
+     - 2026-12-23
+     - 119947a to ac9bc3a, then 4dc7b71
+     - ``make signoff`` from an empty build, with the new hold ECO (240
+       buffers, every net routed again); two ECO failures mended on the
+       way. Sign-off with ``--record``: SIGNOFF OPEN, 26 pass, only sdc
+       open on the listed scan-port budgets. Setup +18.6 ps, hold +1.3 ps
+       at FF, IR 1.31%, DRC and routing clean, 102.2 mW, 88,059 cells.
 
 ``place.png`` is generated: ``make place`` draws it from the placed DEF with
 ``flow/picture.tcl`` into ``build/flow/place.png``, and the copy here is from
 the run ``place-a82``. ``final.png`` is drawn the same way by ``make route``
-from the final DEF of ``route-2``. ``signoff.csv`` is written by sign-off's
-``--record`` run of ``route-2``.
+from the final DEF of ``route-3``. ``signoff.csv`` is written by sign-off's
+``--record`` run of ``route-3`` (its fourth start).

@@ -11,7 +11,7 @@ configuration ring (`ring_clk`, 10 ns).
 
 ![Routed layout](runs/final.png)
 
-The picture is the routed design (run `route-2`): the eight bank macros at
+The picture is the routed design (run `route-3`): the eight bank macros at
 the north and south edges of the west column, the record and accumulator
 stores at the west end of the south-east quarter, the supply straps, and
 the cut-away notch. `runs/place.png` shows the placement alone.
@@ -20,42 +20,47 @@ the cut-away notch. `runs/place.png` shows the placement alone.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Region interval at 8 lanes | at most 2,700 cycles | 2,286 cycles | `route-2`, 1bd9296 |
-| Setup at SS, 889 ps, every mode | no miss | WNS +14.3 ps | `route-2`, 1bd9296 |
-| Hold at SS, TT and FF | no miss | +10.4, +4.9, **-1.0 ps** (3 endpoints at FF) | `route-2`, 1bd9296 |
+| Region interval at 8 lanes | at most 2,700 cycles | 2,286 cycles | `route-3`, 4dc7b71 |
+| Setup at SS, 889 ps, every mode | no miss | WNS +18.6 ps, TNS 0 | `route-3`, 4dc7b71 |
+| Hold at SS, TT and FF | no miss | +12.2, +7.1, +1.3 ps, TNS 0 | `route-3`, 4dc7b71 |
 | Placed setup at SS (trial netlist) | within about -45 ps | WNS -7.9 ps, TNS -11.0 ps | `place-a82`, f4d127b |
-| Cells | about 50,000 (estimate), at most 100,000 | 68,745 synthesized, 87,819 placed with buffers | `route-2`, 1bd9296 |
-| Outline | box 3:2, NE quarter cut | 246 by 164 um, 40,344 um2 | `route-2`, 1bd9296 |
+| Cells | about 50,000 (estimate), at most 100,000 | 68,745 synthesized, 88,059 placed with buffers | `route-3`, 4dc7b71 |
+| Outline | box 3:2, NE quarter cut | 246 by 164 um, 40,344 um2 | `route-3`, 4dc7b71 |
 | Utilisation over the L | 54% | 54.5% after placement | `place-a82`, f4d127b |
-| SLVT share of cells | at most 35% | 6.8% | `route-2`, 1bd9296 |
-| Static IR drop at SS | at most 3% | 1.17% VDD, 1.31% VSS | `route-2`, 1bd9296 |
-| DRC, LVS, routing | clean | 0 markers, LVS pass, 0 router markers | `route-2`, 1bd9296 |
-| Clock skew, own check over all sinks | 30 ps (the tree's bound) | **66.8 ps** at SS | `route-2`, 1bd9296 |
-| Power at TT, workload | none set | 102.2 mW, 91.8 mW of it in the register files | `route-2`, 1bd9296 |
-| Line and branch coverage | at least 90% | 99.4% and 97.5% | `route-2`, 1bd9296 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `route-2`, 1bd9296 |
-| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: slack (hold at FF), sdc open | `route-2`, 1bd9296 |
+| SLVT share of cells | at most 35% | 6.8% | `route-3`, ac9bc3a |
+| Static IR drop at SS | at most 3% | 1.17% VDD, 1.31% VSS | `route-3`, 4dc7b71 |
+| DRC, LVS, routing | clean | pass, pass, 0 router markers | `route-3`, 4dc7b71 |
+| Clock skew, own check over all sinks | 30 ps (the tree's bound) | **65.5 ps** at SS | `route-3`, ac9bc3a |
+| Power at SS, workload | none set | 102.2 mW, 91.8 mW of it in the register files | `route-3`, 4dc7b71 |
+| Line and branch coverage | at least 90% | 99.4% and 97.5% | `route-3`, 4dc7b71 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `route-3`, 4dc7b71 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 26 checks pass, sdc open on the listed scan-port budgets | `route-3`, 4dc7b71 |
 
 Every run is listed in [runs/README.rst](runs/README.rst), with a record of
 each one that decided something.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit 11a38ce. The
-whole flow runs from the RTL to a routed, filled GDS, and the last whole
-sign-off run passed 26 checks, among them equivalence, crossings,
-gate-level simulation, DRC, LVS, IR drop, clocks and electrical rules.
-What is open is listed in `signoff/pending` with its figure:
+The block is **not signed off**. The RTL is frozen at commit 11a38ce.
+`make signoff` builds the block from the RTL to a routed, filled GDS with
+a hold ECO on the routed design, runs our own checks and then the whole
+sign-off. Its last run (`route-3`) passed all 26 checks that ran, among
+them slack in every mode and corner, equivalence, crossings, gate-level
+simulation, routing, DRC, LVS, IR drop, clocks and electrical rules, and
+left `sdc` open. What is open is listed in `signoff/pending` with its
+figure:
 
-* hold at FF misses by 1.0 ps at three scan inputs; the ECO stage that
-  mends it left router markers, so it is not in the final layout;
 * the limits give the scan ports a budget in shift mode only, so the zero
   budgets that the SDC gives them in func and ring fail sign-off's sdc
   items (a gap in the limits, not in the design);
-* our own clock check reads 66.8 ps of skew over all sinks against the
-  tree's 30 ps bound;
-* the cell count is 37% over the plan's estimate of 50,000 (see
-  `runs/2026-12-23-synth-1.rst` for the breakdown by unit).
+* our own clock check reads 65.5 ps of skew over all sinks against the
+  tree's 30 ps bound, with four register-file read clocks up to 36 ps
+  after the mean.
+
+Known weaknesses: hold at FF is met by only 1.3 ps, which leaves little
+for the chip's flat timing, since the ECO re-routes every net and the
+worst endpoint after it is one that it did not touch; the cell count is
+37% over the plan's estimate of 50,000 (see `runs/2026-12-23-synth-1.rst`).
 
 The TCC is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -84,12 +89,15 @@ scan chains of the placed netlist, proves the placed netlist equal to the
 RTL, and runs sign-off's early checks on the placed DEF.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make route`
-(clock trees, routing, fill and GDS), `make views` (LEF, Liberty, SDC, SPEF
+(clock trees, routing, the hold ECO, fill and GDS), `make views` (LEF, Liberty, SDC, SPEF
 and netlist for hand-off), `make check-clocks`, `make check-final`, and
 `make signoff`, which rebuilds everything, runs our own checks and then
-the whole sign-off. On this machine synthesis took 12 s and the flow from the floorplan to GDS 50
-minutes on six threads (47 in detailed routing, up to 16 GB), and the whole
-sign-off 15.5 minutes. Results go to
+the whole sign-off. On this machine, on six
+threads, synthesis to global route took 1.5 minutes, detailed routing 40,
+the hold ECO 48 (it routes the whole design again), the final report and
+GDS one, and our own checks with the whole sign-off 23; one uninterrupted
+`make signoff` thus takes about 112 minutes, with 19.4 GB in its largest
+process (run `route-3`). Results go to
 `build/`, which can be a link to a scratch folder.
 
 ## Contents
