@@ -94,16 +94,19 @@ The two reset synchronisers are not on a chain.
 Hand-off state
 --------------
 
-The block is routed, filled and merged to GDS (run ``route-2``), and
-``make views`` writes its hand-off views into ``build/views``: the LEF
-abstract, Liberty at SS and FF (each written in a session of its own, from
-constraints without the input driving cells), the SDC, the SPEF and the
-netlist. The LEF abstract is a rectangle with the notch blocked. A chip that places the
-link deserializer in the notch needs an abstract with the notch left open,
-which the flow does not write yet. Setup meets at SS with 14 ps to
-spare, and hold misses by 1.0 ps at FF at three scan inputs inside the
-block, so the block is not signed off. The open items are listed in
+The block is routed, filled and merged to GDS with a hold ECO on the
+routed design (run ``route-3``), and ``make views`` writes its hand-off
+views into ``build/views``: the LEF abstract, Liberty at SS and FF (each
+written in a session of its own, from constraints without the input
+driving cells), the SDC, the SPEF and the netlist. The LEF abstract is a
+rectangle with the notch blocked. A chip that places the link deserializer
+in the notch needs an abstract with the notch left open, which the flow
+does not write yet. Setup meets at SS with 18.6 ps to spare and hold at FF
+with 1.3 ps; a chip whose flat timing reads hold inside the block a few ps
+worse than the block alone will see misses there. The block is not signed
+off: sign-off leaves its sdc items open on the scan-port budgets, which
+the limits do not give in func and ring. The open items are listed in
 ``signoff/pending`` and in the README's status.
 
-Power at TT over the workload is 102 mW, of which 92 mW are the register
+Power at SS over the workload is 102 mW, of which 92 mW are the register
 files' own figures, and the static drop at SS is 1.3%.
