@@ -37,9 +37,11 @@ set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 # Hold at FF read about 2 ps better here than in sign-off's extraction, and
-# a block's hold reads a few ps worse in the chip's flat timing than alone,
-# so the ECO leaves 8 ps.
-set margin 8.0
+# a block's hold reads a few ps worse in the chip's flat timing than alone.
+# With a margin of 8 ps, endpoints that the ECO left alone came out of the
+# new route at +1.3 ps in sign-off, 6.7 ps under their 8 ps (run route-3),
+# so the ECO takes every endpoint under 12 ps.
+set margin 12.0
 set buffer_cell BUFx2_ASAP7_75t_R
 # A buffer costs a D input about this much setup at SS; an endpoint with
 # less setup slack than this gets no buffer and stays a listed miss.
@@ -74,7 +76,9 @@ foreach path [find_timing_paths -path_delay min -corner FF -group_path_count 100
     lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
 }
 puts $report [format "endpoints under %.1f ps of hold at FF: %d" $margin [llength $endpoints]]
-if {[llength $endpoints] > 500} {
+# Route-3's routed layout had 2,335 endpoints under 12 ps, most of them scan
+# inputs; many more would mean the flow's own repair fell short.
+if {[llength $endpoints] > 4000} {
     error "eco: [llength $endpoints] hold endpoints under the margin, too many for an ECO; the flow's repair must take them"
 }
 if {![llength $endpoints]} {
