@@ -91,6 +91,13 @@ the first column. Figures are at SS unless a row says otherwise.
        way. Sign-off with ``--record``: SIGNOFF OPEN, 26 pass, only sdc
        open on the listed scan-port budgets. Setup +18.6 ps, hold +1.3 ps
        at FF, IR 1.31%, DRC and routing clean, 102.2 mW, 88,059 cells.
+   * - `route-4 <2026-12-23-route-4.rst>`_
+     - 2026-12-23
+     - 678701a
+     - One uninterrupted ``make signoff`` from an empty build: 127 minutes,
+       19.5 GB in the largest process. Same layout as ``route-3`` byte for
+       byte, same verdict (SIGNOFF OPEN, only sdc) and the same recorded
+       figures.
 
 ``place.png`` is generated: ``make place`` draws it from the placed DEF with
 ``flow/picture.tcl`` into ``build/flow/place.png``, and the copy here is from
