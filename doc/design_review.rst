@@ -89,9 +89,10 @@ First review
      - medium
      - Macro clock pins on the register tree, hold buffers in the estimate.
      - Hold buffer count at the macro inputs from our own clock check
-       (``make check-clocks``). State: 445 buffers for 1,440 register-file
-       inputs (0.31 an input) in run ``route-3``, six of them from the hold
-       ECO, three at each of two ``raddr_in[2]`` pins; 439 in ``route-2``, where each
+       (``make check-clocks``). State: 378 buffers for 1,440 register-file
+       inputs (0.26 an input) in run ``route-5``, where the register files'
+       clocks came nearer the flip-flops' mean; 20 of them are from the
+       hold ECO, at 16 inputs. 445 in ``route-3`` (six from the ECO); 439 in ``route-2``, where each
        register file first had a clock buffer beside its nearest ungated
        leaf, against 1,515 in ``route-1``. No hold miss at a macro input.
    * - R10

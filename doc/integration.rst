@@ -95,18 +95,20 @@ Hand-off state
 --------------
 
 The block is routed, filled and merged to GDS with a hold ECO on the
-routed design (run ``route-3``), and ``make views`` writes its hand-off
+routed design (run ``route-5``), and ``make views`` writes its hand-off
 views into ``build/views``: the LEF abstract, Liberty at SS and FF (each
 written in a session of its own, from constraints without the input
 driving cells), the SDC, the SPEF and the netlist. The LEF abstract is a
 rectangle with the notch blocked. A chip that places the link deserializer
 in the notch needs an abstract with the notch left open, which the flow
-does not write yet. Setup meets at SS with 18.6 ps to spare and hold at FF
-with 1.3 ps; a chip whose flat timing reads hold inside the block a few ps
-worse than the block alone will see misses there. The block is not signed
+does not write yet. Setup meets at SS with 2.9 ps to spare and hold at FF
+with 5.4 ps. The hold ECO aims at 12 ps at FF, so that a chip whose flat
+timing reads hold inside the block a few ps worse than the block alone
+keeps some margin; setup at SS has little room left, on the accumulator's
+read of its emit entry. The block is not signed
 off: sign-off leaves its sdc items open on the scan-port budgets, which
 the limits do not give in func and ring. The open items are listed in
 ``signoff/pending`` and in the README's status.
 
 Power at SS over the workload is 102 mW, of which 92 mW are the register
-files' own figures, and the static drop at SS is 1.3%.
+files' own figures, and the static drop at SS is 1.4% (run ``route-5``).

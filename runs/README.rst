@@ -98,9 +98,18 @@ the first column. Figures are at SS unless a row says otherwise.
        19.5 GB in the largest process. Same layout as ``route-3`` byte for
        byte, same verdict (SIGNOFF OPEN, only sdc) and the same recorded
        figures.
+   * - `route-5 <2026-12-23-route-5.rst>`_
+     - 2026-12-23
+     - a2edee7
+     - Register-file clock buffers fed from the tree level nearest the
+       flip-flops' mean, hold ECO at 12 ps (2,095 buffers). One
+       uninterrupted ``make signoff`` (125.5 minutes, 19.6 GB) after a
+       first start was stopped by the out-of-memory killer. SIGNOFF OPEN,
+       26 pass, only sdc open. Setup +2.9 ps, hold +5.4 ps at FF, own
+       clock skew 59.5 ps, IR 1.40%, 90,055 cells.
 
 ``place.png`` is generated: ``make place`` draws it from the placed DEF with
 ``flow/picture.tcl`` into ``build/flow/place.png``, and the copy here is from
 the run ``place-a82``. ``final.png`` is drawn the same way by ``make route``
-from the final DEF of ``route-3``. ``signoff.csv`` is written by sign-off's
-``--record`` run of ``route-3`` (its fourth start).
+from the final DEF of ``route-5``. ``signoff.csv`` is written by sign-off's
+``--record`` run of ``route-5`` (its second start).
