@@ -66,6 +66,18 @@ modes = ["func", "ring"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# scan ports outside shift: scan_en is held low and the tester holds the
+# chain heads still, so no outside delay is claimed on them
+[[timing.port]]
+name = "scan_in*"
+modes = ["func", "ring"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "ring"]
+output_ns = [0.0, 0.0]
+
 # scan shift at 100 MHz
 [[timing.port]]
 name = "*"
@@ -84,3 +96,8 @@ load_ff = 5.0
 figure = "region_cycles_at_8_lanes"
 value = "bench_region_cycles * bench_lanes / 8"
 max = 2700
+
+# outline: the L's 3:2 bounding box, fixed at RTL freeze from 54% utilisation over the L
+[[goal]]
+figure = "die_area_um2"
+max = 40344
