@@ -19,9 +19,12 @@ An entry from a held producer to the arbiter is taken in a cycle where its
 valid is high and ``stall`` is low. The producer keeps the entry while
 ``stall`` is high, because its clock is gated.
 
-Group positions are called lanes 0 to 7. Lane ``j`` of group address ``a``
+Group positions are numbered 0 to 7. Position ``j`` of group address ``a``
 is the cell ``eta = a div 4``, ``phi = 8 * (a mod 4) + j``, held in bank
-``j div 2``, half ``j mod 2``.
+``j div 2``, half ``j mod 2``. There are four lanes (``LANES`` = 4): lane
+``i`` computes position ``2i`` in a group's first cycle and ``2i + 1`` in its
+second (see the specification, Group schedule). Every per-position vector
+below (``upd_valid[7:0]`` and the rest) still carries the whole group.
 
 Update entry
 ------------

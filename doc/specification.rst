@@ -5,8 +5,10 @@ The TCC is one engine of the trigger processor's topological cell clusterer.
 It takes a region of 32 by 32 calorimeter cells, finds the local maxima, grows
 a cluster around each of them, shares the cells that lie between two clusters,
 and sends one 64-bit word per cluster followed by a trailer word. Thirty-two
-engines run side by side, so each must finish a region within 2,700 core cycles
-(96 bunch crossings at 1.125 GHz) at the worst occupancy defined below.
+engines run side by side. At eight lanes each would have to finish a region
+within 2,700 core cycles (96 bunch crossings at 1.125 GHz) at the worst
+occupancy defined below; the interval scales inversely with the lane count,
+so at the four lanes that are built the target is 5,400 cycles.
 
 Results are bit-exact against the reference model in ``model/``. The model and
 this document agree; where they differ, both are wrong until one is fixed.
@@ -21,16 +23,19 @@ Top module, level          ``tcc`` (one flat level)
 Core clock                 ``core_clk``, 889 ps (1.125 GHz)
 Ring clock                 ``ring_clk``, 10 ns, asynchronous to ``core_clk``
 Modes                      ``func``, ``ring``, ``shift``
-Lanes                      ``LANES`` = 8 (the only value the RTL elaborates)
+Lanes                      ``LANES`` = 4 (the only value the RTL elaborates)
 Region                     32 eta by 32 phi cells, 1,024 cells
 Maxima, records            at most 128 of each per region
 =========================  ===========================================================
 
-The requirements ask for eight lanes, and the plan allowed four if eight
-did not fit. The first synthesis gave 68,755 cells at eight lanes, against an
-estimate of 50,000. Four lanes would save only about 8,600 cells and halve
-the region rate, so the design keeps eight, and the RTL stops at elaboration
-for any other value. The four-lane schedule is not built.
+The requirements plan eight lanes and accept four to eight once trial
+synthesis gives the area, with the region interval scaled inversely. The
+rule for the lane count was to take, within that range, whichever count comes
+nearer the 50,000-cell estimate. The first synthesis gave 68,755 cells at
+eight lanes, and about 60,000 were estimated at four, so the design is built
+with four lanes (see `Group schedule`_). Counts of five to seven would leave
+lanes idle in this bank layout and are not used. The RTL stops at
+elaboration for any value other than four.
 
 Formats
 -------
@@ -275,7 +280,7 @@ Module                 Job
 =====================  ====================================================================
 ``tcc``                top: ports, stores, wrappers, stall OR and reset gating of outputs
 ``tcc_ingest``         AXI4-Stream slave, bank-set writes, framing, zero fill
-``tcc_lane_array``     window, eight ``tcc_lane``, eight ``tcc_lmax`` slices and the
+``tcc_lane_array``     window, four ``tcc_lane``, four ``tcc_lmax`` slices and the
                        central part, group merge of updates, appends
 ``tcc_lane``           one cell's seed, growth and boundary decision
 ``tcc_lmax``           one cell's maximum and shared tests
@@ -332,6 +337,47 @@ The controller starts a region when a set is full and the previous region's
 emit has read the whole cluster table. Ingest and processing never use one
 set at one time, so no order between them needs settling.
 
+Group schedule
+--------------
+
+A group is the eight cells of one bank address, positions 0 to 7 (see
+`Region input order`_). With ``LANES`` = 4 each group takes two cycles,
+its first and its second half. Bank slice ``i`` (``i`` = 0 to 3) is the bank
+pair ``Ai`` and ``Bi``, lane ``i`` with its local-maximum slice, and the window
+columns of positions ``2i`` and ``2i + 1``, which are the two cells of bank
+``i``'s word.
+
+* The lane array reads one group address from the four banks of the
+  processing set in the first half of each group, so a sweep reads addresses
+  0 to 127 once each in 256 cycles.
+* The window steps once a group. The group in the middle slot therefore stays
+  there for both halves, with the rows above and below as they were read at
+  the start of the sweep.
+* In the first half lane ``i`` computes position ``2i``, in the second half
+  position ``2i + 1``. A lane reads its cell and the eight neighbours from the
+  window only, never from a lane's result, so the order of the halves changes
+  no result: every sweep stays a Jacobi step.
+* The first half's results are held in the lane array. Once the second half's
+  results are formed, the central part takes all eight positions at once,
+  numbers maxima, forms records and merges each label's cells into one
+  update, exactly as for a group of eight lanes. The group's write-back (the
+  word of all four banks, full mask), its updates and its appends then leave
+  the lane array together in one cycle, at most one group every second cycle.
+  A bank word is thus written once a group and sweep, and the two halves
+  never write one word or hand the arbiter two entries for one group.
+* Every register of the lane array, the half indicator among them, stands
+  behind the stall's clock gates, and the bank read enable is gated with the
+  stall. A stall in either half holds the group, the half and the window
+  where they stand, and processing resumes in the same half when it falls.
+  The group's entries are pushed to the arbiter only in a cycle with the stall
+  low, as from any held producer.
+* Each sweep starts in a first half: the half indicator returns to the first
+  half after every second half, and a sweep is a whole number of groups. A
+  sweep may start in the cycle after the last read of the previous one,
+  because each address is written back long before the next sweep reads it
+  again (a few tens of cycles after its read, against 256 cycles between
+  reads).
+
 Stall
 -----
 
@@ -354,7 +400,8 @@ entry only in a cycle in which the stall is low.
 
 Queue depths. A group of eight cells gives at most eight updates (eight
 different labels, all shared cells without a record) and eight appends, and a
-sharing unit gives two updates a record. Each queue holds two groups of eight
+sharing unit gives two updates a record. A group leaves the lane array at most
+every second cycle, and each queue drains one entry a cycle. Each queue holds two groups of eight
 entries. The stall flop looks at each queue as it will stand after the edge:
 it rises when a queue will then hold two groups, so a group is only pushed
 while a whole slot is free and the 16 entries are never exceeded. The plan's
@@ -366,23 +413,28 @@ register behind a stalled gate is still reset.
 Cycle budget
 ------------
 
-At eight lanes a sweep is 128 group cycles.
+At four lanes a sweep is 128 groups of two cycles, 256 cycles.
 
 ==========================================================  ==============
 Phase                                                        Worst cycles
 ==========================================================  ==============
-Sweeps 1 to 6                                                768
+Sweeps 1 to 6                                                1,536
 Sweep 7, up to 4 accumulator updates and 8 appends a group  512
 Sharing, 3 x (2 cycles a record, 128 records, + drain + 1)  3 x 297
 Emit 128 clusters and trailer, ``clus_ready`` low 10%       150
-Phase changes, pipeline fills, stall release bubbles         100
-Total, against 2,700                                        2,421
+Phase changes, pipeline fills, stall release bubbles         200
+Total, against 5,400                                        3,289
 ==========================================================  ==============
 
-The sustained bench (``+test=workload``) sends one region every 2,700 cycles
+A group of sweep 7 takes two cycles, or one cycle for each of its updates or
+appends where it has more than two (the arbiter takes one of each a cycle).
+The pipeline of the lane array is about twice as many cycles long as at eight
+lanes, so the allowance for phase changes is doubled.
+
+The sustained bench (``+test=workload``) sends one region every 5,400 cycles
 at worst-case occupancy, with ``clus_ready`` low on 10% of cycles, and prints
 ``FIGURE region_cycles N`` (the largest count from a region's last accepted
-beat to its trailer's acceptance) and ``FIGURE lanes 8``.
+beat to its trailer's acceptance) and ``FIGURE lanes 4``.
 
 A region with more than four labels in many groups of sweep 7 (only possible
 once the record store is full) can take longer than this budget. Its words are
@@ -532,7 +584,8 @@ Later RTL changes need a reason from a report, a review or a failing test.
 ==========================  ===========================================================
 Place                       Contents
 ==========================  ===========================================================
-NW quarter                  bank slices 0 and 3, their bank pairs at the north edge
+NW quarter                  bank slices 0 and 3 (bank pair, lane and window columns),
+                            their bank pairs at the north edge
 SW quarter                  bank slices 1 and 2, their bank pairs at the south edge
 West edge, middle           ingest and the ``cell_`` pins
 West column, mid-height     hub: controller, arbiter, stall register, thresholds,
