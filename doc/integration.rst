@@ -13,7 +13,19 @@ The block is an L inside a box ``3a`` wide and ``2a`` high, with the
 north-east quarter cut away for the link deserializer. Until RTL freeze
 ``a`` is 82 um, so the box is 246 by 164 um and the notch runs from
 (123, 82) um to the north-east corner. The notch holds no cell, wire or
-strap of the block, and has a routing obstruction on every layer.
+strap of the block, and is free on every layer for the chip.
+
+The LEF abstract (``tcc.lef``) describes the L in the usual way for a
+rectilinear block. ``SIZE`` is the box, and an obstruction on the
+``OVERLAP`` layer holds the L as two rectangles, the south half of the box
+and its north-west quarter, so that the chip's placer sees the L. Every
+other obstruction is clipped to the L, so the notch carries none on any
+routing, cut or implant layer and the link deserializer can be placed and
+routed there. The pins are those of the routed block. The ``OVERLAP``
+obstruction comes last in the macro. The chip's technology LEF must define
+an ``OVERLAP`` layer (``TYPE OVERLAP``), which ASAP7's leaves commented out.
+Without it OpenROAD warns that the layer is undefined (ODB-0176) and reads
+the abstract without its outline, with every other obstruction kept.
 
 ================================  ==========  ============================
 Pins                              Edge        Span (box coordinates)
@@ -98,10 +110,11 @@ The block is routed, filled and merged to GDS with a hold ECO on the
 routed design (run ``route-5``), and ``make views`` writes its hand-off
 views into ``build/views``: the LEF abstract, Liberty at SS and FF (each
 written in a session of its own, from constraints without the input
-driving cells), the SDC, the SPEF and the netlist. The LEF abstract is a
-rectangle with the notch blocked. A chip that places the link deserializer
-in the notch needs an abstract with the notch left open, which the flow
-does not write yet. Setup meets at SS with 2.9 ps to spare and hold at FF
+driving cells), the SDC, the SPEF and the netlist. The LEF abstract has the
+L outline with the notch free, and ``make views`` checks it
+(``make check-abstract``). It has so far been written and checked from the
+placed database only, and the routed block's views have not been written
+again since. Setup meets at SS with 2.9 ps to spare and hold at FF
 with 5.4 ps. The hold ECO aims at 12 ps at FF, so that a chip whose flat
 timing reads hold inside the block a few ps worse than the block alone
 keeps some margin; setup at SS has little room left, on the accumulator's

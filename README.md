@@ -95,7 +95,8 @@ RTL, and runs sign-off's early checks on the placed DEF.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make route`
 (clock trees, routing, the hold ECO, fill and GDS), `make views` (LEF, Liberty, SDC, SPEF
-and netlist for hand-off), `make check-clocks`, `make check-final`, and
+and netlist for hand-off, the LEF cut to the L and held to it by
+`make check-abstract`), `make check-clocks`, `make check-final`, and
 `make signoff`, which rebuilds everything, runs our own checks and then
 the whole sign-off. On this machine (15 cores, 47 GB), on six threads,
 one uninterrupted `make signoff` from an empty build took 125.5 minutes,
