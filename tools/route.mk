@@ -14,7 +14,7 @@ FLOW_HOOKS := $(filter-out $(ROUTE_SCRIPTS),$(FLOW_HOOKS))
 ROUTE_ORFS := $(ORFS) -o $(CURDIR)/$(PLACED).odb
 FINAL := $(RESULTS)/6_final
 
-.PHONY: cts global-route detailed-route eco final route check-clocks views signoff-timing
+.PHONY: cts global-route detailed-route eco final route check-clocks views check-abstract signoff-timing
 
 # clock tree, with the resizing and detailed placement before it
 cts: $(RESULTS)/4_cts.odb
@@ -142,7 +142,7 @@ VIEWS_LIBS_slow := $(TCC_LIBS)
 VIEWS_LIBS_fast := $(subst _SS_,_FF_,$(TCC_LIBS))
 
 views: $(VIEWS)/tcc_slow.lib $(VIEWS)/tcc_fast.lib $(VIEWS)/tcc.lef $(VIEWS)/tcc.sdc \
-	$(VIEWS)/tcc.v $(VIEWS)/tcc.spef $(VIEWS)/tcc.gds
+	$(VIEWS)/tcc.v $(VIEWS)/tcc.spef $(VIEWS)/tcc.gds check-abstract
 
 $(VIEWS)/tcc_%.lib: $(FINAL).def flow/views.tcl $(CONSTRAINTS)
 	mkdir -p $(VIEWS)
@@ -152,7 +152,23 @@ $(VIEWS)/tcc_%.lib: $(FINAL).def flow/views.tcl $(CONSTRAINTS)
 	tools/flow_check.sh $(VIEWS)/views_$*.log || { rm -f $@; exit 1; }
 	@grep -q '^views: $* written' $(VIEWS)/views_$*.log || { echo "views: $* did not finish"; rm -f $@; exit 1; }
 
-$(VIEWS)/tcc.lef $(VIEWS)/tcc.sdc: $(VIEWS)/tcc_slow.lib
+$(VIEWS)/tcc_box.lef $(VIEWS)/tcc.sdc: $(VIEWS)/tcc_slow.lib
+
+# laypnr's abstract blocks the whole box on every used layer. It is cut to
+# the L of the final DEF, with the outline as an OVERLAP obstruction.
+$(VIEWS)/tcc.lef: $(VIEWS)/tcc_box.lef $(FINAL).def flow/abstract_outline.py
+	$(PYTHON) flow/abstract_outline.py --def $(FINAL).def $< $@.new
+	mv $@.new $@
+
+# The abstract read back in KLayout against the L of its DEF. ABSTRACT_LEF
+# and ABSTRACT_DEF point it at another pair, such as one written from the
+# placed design.
+PYTHON_EXE ?= python3
+ABSTRACT_LEF ?= $(VIEWS)/tcc.lef
+ABSTRACT_DEF ?= $(FINAL).def
+
+check-abstract: $(ABSTRACT_LEF) $(ABSTRACT_DEF)
+	$(PYTHON_EXE) flow/check_abstract.py --def $(ABSTRACT_DEF) $(ABSTRACT_LEF)
 
 $(VIEWS)/tcc.v: $(FINAL).def
 	mkdir -p $(VIEWS)
