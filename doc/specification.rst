@@ -365,6 +365,14 @@ columns of positions ``2i`` and ``2i + 1``, which are the two cells of bank
   the lane array together in one cycle, at most one group every second cycle.
   A bank word is thus written once a group and sweep, and the two halves
   never write one word or hand the arbiter two entries for one group.
+* Each stage of the lane array carries its group's tag (valid, sweep,
+  address and half). The reader, the window and the window's slot tags step
+  only at the end of a second half. The lane stages copy the tag every cycle,
+  so each half is decided under its own group's sweep. The region-edge masks
+  are decoded from the middle slot's tag when the window steps, so both halves
+  of a group use that group's edges. The maxima, record and unreached
+  counters, the group's outputs and ``sweep_done`` act only on a second-half
+  tag, once a group.
 * Every register of the lane array, the half indicator among them, stands
   behind the stall's clock gates, and the bank read enable is gated with the
   stall. A stall in either half holds the group, the half and the window
@@ -418,16 +426,20 @@ At four lanes a sweep is 128 groups of two cycles, 256 cycles.
 ==========================================================  ==============
 Phase                                                        Worst cycles
 ==========================================================  ==============
-Sweeps 1 to 6                                                1,536
+Sweep 1, up to 4 clearing updates a group                  320
+Sweeps 2 to 6                                                1,280
 Sweep 7, up to 4 accumulator updates and 8 appends a group  512
 Sharing, 3 x (2 cycles a record, 128 records, + drain + 1)  3 x 297
 Emit 128 clusters and trailer, ``clus_ready`` low 10%       150
 Phase changes, pipeline fills, stall release bubbles         200
-Total, against 5,400                                        3,289
+Total, against 5,400                                        3,353
 ==========================================================  ==============
 
-A group of sweep 7 takes two cycles, or one cycle for each of its updates or
-appends where it has more than two (the arbiter takes one of each a cycle).
+A group of sweep 1 or sweep 7 takes two cycles, or one cycle for each of its
+updates or appends where it has more than two (the arbiter takes one of each
+a cycle). In sweep 1 a group holds at most four maxima, since two maxima are
+never adjacent, and 128 maxima fill at most 32 groups: 32 x 4 + 96 x 2 = 320
+cycles.
 The pipeline of the lane array is about twice as many cycles long as at eight
 lanes, so the allowance for phase changes is doubled.
 
