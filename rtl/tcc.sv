@@ -4,7 +4,7 @@
 // only through their clock gates and the stores through their read enables.
 
 module tcc #(
-  parameter int LANES = 8
+  parameter int LANES = 4
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -31,10 +31,10 @@ module tcc #(
   output logic [15:0]  scan_out
 );
 
-  // Only the eight-lane schedule is built. Any other value fails elaboration
+  // Only the four-lane schedule is built. Any other value fails elaboration
   // on a module that does not exist.
-  if (LANES != tcc_pkg::LANES) begin : g_lanes_not_eight
-    tcc_lanes_must_be_eight u_stop ();
+  if (LANES != tcc_pkg::LANES) begin : g_lanes_not_four
+    tcc_lanes_must_be_four u_stop ();
   end
 
   // Resets

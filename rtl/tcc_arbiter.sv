@@ -124,8 +124,9 @@ module tcc_arbiter (
   assign bwmask = '1;
 
   // Update queue
-  // A slot holds one lane group or both entries of one sharing result. Its
-  // mask marks the entries still to be popped, lowest lane first.
+  // A slot holds one group from the lane array or both entries of one sharing
+  // result. Its mask marks the entries still to be popped, lowest position
+  // first.
 
   logic [7:0]       update_push_mask;
   logic [7:0][59:0] update_push_entry;
@@ -143,8 +144,8 @@ module tcc_arbiter (
   assign update_push_mask = take_upd ? upd_valid : 8'b0000_0011;
 
   always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      update_push_entry[lane] = upd[lane];
+    for (int position = 0; position < 8; position++) begin
+      update_push_entry[position] = upd[position];
     end
     if (!take_upd) begin
       update_push_entry[0] = res_upd[res_sel][0];
@@ -171,9 +172,9 @@ module tcc_arbiter (
   always_comb begin
     update_popped = '0;
     for (int slot = 0; slot < 2; slot++) begin
-      for (int lane = 0; lane < 8; lane++) begin
-        if (update_pick[slot][lane]) begin
-          update_popped = update_popped | update_entry[slot][lane];
+      for (int position = 0; position < 8; position++) begin
+        if (update_pick[slot][position]) begin
+          update_popped = update_popped | update_entry[slot][position];
         end
       end
     end
@@ -233,9 +234,9 @@ module tcc_arbiter (
   always_comb begin
     append_popped = '0;
     for (int slot = 0; slot < 2; slot++) begin
-      for (int lane = 0; lane < 8; lane++) begin
-        if (append_pick[slot][lane]) begin
-          append_popped = append_popped | append_entry[slot][lane];
+      for (int position = 0; position < 8; position++) begin
+        if (append_pick[slot][position]) begin
+          append_popped = append_popped | append_entry[slot][position];
         end
       end
     end

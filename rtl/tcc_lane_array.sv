@@ -1,12 +1,11 @@
-// Lane array. We read one group of eight cells a cycle from the processing
-// set and shift it into a window of eleven groups, so that when a group sits
-// in the middle slot its rows above and below are present as they were read
-// at the start of the sweep. Eight lane slices compute each cell's new state,
-// and the central part numbers maxima (sweep 1), appends records and merges
-// the contributions of one label into one accumulator update (sweep 7).
-// A sweep may start one cycle after the last read of the previous one,
-// because each address is written back about 120 cycles before it is read
-// again.
+// Lane array. We read a group of eight cells every second cycle into a window
+// of eleven groups, which gives the group in the middle slot its rows above
+// and below as they stood at the start of the sweep. Four lanes compute the
+// even positions in the group's first cycle and the odd ones in its second,
+// after the window's three middle rows have moved one position west. The
+// central part takes the held first half with the second, numbers maxima,
+// forms records and merges each label's cells, and the group's write-back,
+// updates and appends leave together.
 
 module tcc_lane_array
   import tcc_pkg::*;
@@ -56,31 +55,64 @@ module tcc_lane_array
   endfunction
 
   // Clock gates
+  // The central and lane clocks run every cycle. The window's group slots and
+  // stage M0 take at the end of a second half, stage M1 at the end of a first
+  // half. Every enable carries the stall.
 
-  logic       busy;
-  logic       gate_en;
-  logic       gclk_central;
-  logic [7:0] gclk_column;
+  logic             busy;
+  logic             half;
+  logic             run;
+  logic             gclk_central;
+  logic             gclk_group;
+  logic             gclk_sums;
+  logic [LANES-1:0] gclk_lane;
+  logic [LANES-1:0] gclk_slot;
 
-  assign gate_en = (busy & ~stall) | rst;
+  assign run = busy & ~stall;
 
   tcc_clock_gate u_gate_central (
     .clk     (clk),
-    .en      (gate_en),
+    .en      (run | rst),
     .test_en (test_en),
     .gclk    (gclk_central)
   );
 
-  for (genvar j = 0; j < 8; j++) begin : g_gate
-    tcc_clock_gate u_gate_column (
+  tcc_clock_gate u_gate_group (
+    .clk     (clk),
+    .en      ((run & half) | rst),
+    .test_en (test_en),
+    .gclk    (gclk_group)
+  );
+
+  tcc_clock_gate u_gate_sums (
+    .clk     (clk),
+    .en      ((run & ~half) | rst),
+    .test_en (test_en),
+    .gclk    (gclk_sums)
+  );
+
+  for (genvar i = 0; i < LANES; i++) begin : g_gate
+    tcc_clock_gate u_gate_lane (
       .clk     (clk),
-      .en      (gate_en),
+      .en      (run | rst),
       .test_en (test_en),
-      .gclk    (gclk_column[j])
+      .gclk    (gclk_lane[i])
+    );
+
+    tcc_clock_gate u_gate_slot (
+      .clk     (clk),
+      .en      ((run & half) | rst),
+      .test_en (test_en),
+      .gclk    (gclk_slot[i])
     );
   end
 
   // Reader
+  //
+  // The half bit toggles in every cycle that the gates let through, and a
+  // group address is read only in a first half. The next sweep may start in
+  // the second half of the last read, because each address is written back
+  // some twenty cycles after its read, long before the next sweep reads it.
 
   logic       read_active;
   logic [6:0] read_addr;
@@ -88,24 +120,30 @@ module tcc_lane_array
 
   always_ff @(posedge gclk_central) begin
     if (rst) begin
+      half <= 1'b0;
       read_active <= 1'b0;
       read_addr <= 7'd0;
       read_sweep <= 3'd0;
-    end else if (sweep_start) begin
-      read_active <= 1'b1;
-      read_addr <= 7'd0;
-      read_sweep <= sweep;
-    end else if (read_active) begin
-      read_addr <= read_addr + 7'd1;
-      read_active <= (read_addr != 7'(GROUPS - 1));
+    end else begin
+      half <= ~half;
+      if (sweep_start) begin
+        read_active <= 1'b1;
+        read_addr <= 7'd0;
+        read_sweep <= sweep;
+      end else if (ren) begin
+        read_addr <= read_addr + 7'd1;
+        read_active <= (read_addr != 7'(GROUPS - 1));
+      end
     end
   end
 
-  assign ren = read_active;
+  assign ren = read_active & ~half;
   assign raddr = read_addr;
-  assign sweep_ready = ~read_active | (read_addr == 7'(GROUPS - 1));
+  assign sweep_ready = ~read_active | (ren & (read_addr == 7'(GROUPS - 1)));
 
-  // Group tags, from the read to the last stage
+  // Group tags
+  // The read tag, the lanes' stages and the outputs move every cycle, the
+  // window's slots and the central stage once a group.
 
   tag_t       read_tag;
   tag_t [5:0] slot_tag;
@@ -118,148 +156,201 @@ module tcc_lane_array
   always_ff @(posedge gclk_central) begin
     if (rst) begin
       read_tag <= '0;
-      slot_tag <= '0;
       c1_tag <= '0;
       c2_tag <= '0;
-      m0_tag <= '0;
-      m1_tag <= '0;
-      done_q <= 1'b0;
     end else begin
-      read_tag <= '{valid: read_active, sweep: read_sweep, addr: read_addr};
-      slot_tag <= {slot_tag[4:0], read_tag};
+      read_tag <= '{valid: ren, sweep: read_sweep, addr: read_addr};
       c1_tag <= slot_tag[5];
       c2_tag <= c1_tag;
-      m0_tag <= c2_tag;
-      m1_tag <= m0_tag;
-      done_q <= m1_tag.valid & (m1_tag.addr == 7'(GROUPS - 1));
     end
   end
 
-  assign sweep_done = done_q;
+  always_ff @(posedge gclk_group) begin
+    if (rst) begin
+      slot_tag <= '0;
+      m0_tag <= '0;
+    end else begin
+      slot_tag <= {slot_tag[4:0], read_tag};
+      m0_tag <= c2_tag;
+    end
+  end
+
+  always_ff @(posedge gclk_sums) begin
+    if (rst) begin
+      m1_tag <= '0;
+    end else begin
+      m1_tag <= m0_tag;
+    end
+  end
 
   assign busy = sweep_start | read_active | read_tag.valid
               | slot_tag[0].valid | slot_tag[1].valid | slot_tag[2].valid
               | slot_tag[3].valid | slot_tag[4].valid | slot_tag[5].valid
-              | c1_tag.valid | c2_tag.valid | m0_tag.valid | m1_tag.valid | done_q;
+              | c1_tag.valid | c2_tag.valid | m0_tag.valid | m1_tag.valid
+              | wb_valid | done_q;
 
   // Window
   //
-  // Slot k holds the group read k + 2 cycles ago. With group a in slot 5,
-  // slots 0 to 4 hold a+5 .. a+1 and slots 6 to 10 hold a-1 .. a-5. Slots
-  // past the middle keep only energy, label and LAB.
+  // Slot 0 holds the latest group read, so with group a in slot 5, slots 0 to
+  // 4 hold a+5 .. a+1 and slots 6 to 9 hold a-1 .. a-4. Slots past the middle
+  // keep only energy, label and LAB. The lanes read the rows in slots 1, 5 and
+  // 9. At the end of a first half each of these moves one position west: its
+  // position 0 goes to the row's west register, and position 7 takes position
+  // 0 of the slot before it. At a group step these rows therefore stand one
+  // position west, and slots 2 and 6 take them with that offset.
 
+  logic [7:0][26:0] below;
   logic [7:0][26:0] centre;
   logic [7:0][23:0] above;
-  logic [7:0][23:0] below;
+  logic [26:0]      below_next;
+  logic [26:0]      centre_next;
+  logic [23:0]      above_next;
+  logic [26:0]      below_west;
+  logic [23:0]      centre_west;
   logic [23:0]      above_west;
-  logic [23:0]      above_east;
-  logic [23:0]      west_end;
-  logic [23:0]      east_end;
-  logic [23:0]      below_west;
-  logic [23:0]      below_east;
 
   for (genvar j = 0; j < CELLS_PER_GROUP; j++) begin : g_column
-    logic [5:0][26:0] front;
-    logic [3:0][23:0] back;
+    localparam int SLICE = j / 2;
 
-    always_ff @(posedge gclk_column[j]) begin
-      front <= {front[4:0], rdata[j / 2][32 * (j % 2) +: 27]};
-      back <= {back[2:0], front[5][23:0]};
+    logic [26:0]      first;
+    logic [2:0][26:0] front;
+    logic [2:0][23:0] back;
+    logic [26:0]      below_tap;
+    logic [26:0]      centre_tap;
+    logic [23:0]      above_tap;
+    logic [26:0]      below_east;
+    logic [26:0]      centre_east;
+    logic [23:0]      above_east;
+    logic [26:0]      below_back;
+    logic [23:0]      centre_back;
+
+    // the cell east of this position once the row has moved west
+    if (j == CELLS_PER_GROUP - 1) begin : g_east_end
+      assign below_east = below_next;
+      assign centre_east = centre_next;
+      assign above_east = above_next;
+    end else begin : g_east_inner
+      assign below_east = below[j + 1];
+      assign centre_east = centre[j + 1];
+      assign above_east = above[j + 1];
     end
 
-    assign centre[j] = front[5];
-    assign above[j] = back[3];
-    assign below[j] = front[1][23:0];
-
-    // single cells of the groups beside the three rows
-    if (j == 0) begin : g_first
-      assign below_east = front[0][23:0];
-      assign east_end = front[4][23:0];
-      assign above_east = back[2];
+    if (j == 0) begin : g_west_end
+      assign below_back = below_west;
+      assign centre_back = centre_west;
+      assign below_next = first;
+      assign centre_next = front[2];
+      assign above_next = back[2];
+    end else begin : g_west_inner
+      assign below_back = below[j - 1];
+      assign centre_back = centre[j - 1][23:0];
     end
 
-    if (j == 7) begin : g_last
-      logic [23:0] corner;
+    always_ff @(posedge gclk_slot[SLICE]) begin
+      first <= rdata[j / 2][32 * (j % 2) +: 27];
+      front <= {front[1:0], below_back};
+      back <= {back[1:0], centre_back};
+    end
 
-      always_ff @(posedge gclk_column[j]) begin
-        corner <= back[3];
-      end
+    always_ff @(posedge gclk_lane[SLICE]) begin
+      below_tap <= half ? first : below_east;
+      centre_tap <= half ? front[2] : centre_east;
+      above_tap <= half ? back[2] : above_east;
+    end
 
-      assign below_west = front[2][23:0];
-      assign west_end = back[0];
-      assign above_west = corner;
+    assign below[j] = below_tap;
+    assign centre[j] = centre_tap;
+    assign above[j] = above_tap;
+  end
+
+  // West registers: position 7 of the group before, then position 0 once the
+  // rows have moved.
+  always_ff @(posedge gclk_lane[0]) begin
+    below_west <= half ? below[6] : below[0];
+    centre_west <= half ? centre[6][23:0] : centre[0][23:0];
+    above_west <= half ? above[6] : above[0];
+  end
+
+  // Region edges
+  // Decoded a cycle ahead: after a second half for the group about to enter
+  // slot 5, after a first half for the second half of the group in slot 5.
+
+  logic has_above;
+  logic has_below;
+  logic west_open;
+  logic east_open;
+
+  always_ff @(posedge gclk_central) begin
+    if (half) begin
+      has_above <= (slot_tag[4].addr[6:2] != 5'd0);
+      has_below <= (slot_tag[4].addr[6:2] != 5'd31);
+      west_open <= (slot_tag[4].addr[1:0] != 2'd0);
+      east_open <= 1'b1;
+    end else begin
+      west_open <= 1'b1;
+      east_open <= (slot_tag[5].addr[1:0] != 2'd3);
     end
   end
 
   // Lane slices
-
-  // region edges of the group entering slot 5, decoded a cycle early
-  logic has_above;
-  logic has_below;
-  logic has_left;
-  logic has_right;
-
-  always_ff @(posedge gclk_central) begin
-    has_above <= (slot_tag[4].addr[6:2] != 5'd0);
-    has_below <= (slot_tag[4].addr[6:2] != 5'd31);
-    has_left <= (slot_tag[4].addr[1:0] != 2'd0);
-    has_right <= (slot_tag[4].addr[1:0] != 2'd3);
-  end
+  // Lane i reads window positions 2i - 1 to 2i + 1 in both halves. The first
+  // half's results wait one cycle in the held registers.
 
   logic [7:0][26:0] lane_cell;
-  logic [7:0]       lane_other;
   logic [7:0][6:0]  lane_other_label;
   logic [7:0]       lane_unreached;
   logic [7:0]       lane_peak;
   logic [7:0]       lane_shared;
 
-  for (genvar j = 0; j < CELLS_PER_GROUP; j++) begin : g_lane
-    localparam bit WEST = (j == 0);
-    localparam bit EAST = (j == 7);
+  for (genvar i = 0; i < LANES; i++) begin : g_lane
+    localparam bit WEST = (i == 0);
+    localparam bit EAST = (i == LANES - 1);
 
     logic [23:0]      north_west;
-    logic [23:0]      north_east;
     logic [23:0]      west;
-    logic [23:0]      east;
     logic [23:0]      south_west;
-    logic [23:0]      south_east;
     logic [7:0][23:0] raw;
     logic [7:0]       present;
     logic [7:0][23:0] neighbour;
     logic [7:0][15:0] neighbour_energy;
 
+    logic [26:0] state;
+    logic        other;
+    logic [6:0]  other_label;
+    logic        not_labelled;
+    logic        peak;
+    logic        shared;
+
+    logic [26:0] held_state;
+    logic [6:0]  held_other_label;
+    logic        held_unreached;
+    logic        held_peak;
+    logic        held_shared;
+
     if (WEST) begin : g_west_edge
       assign north_west = above_west;
-      assign west = west_end;
-      assign south_west = below_west;
+      assign west = centre_west;
+      assign south_west = below_west[23:0];
     end else begin : g_west_inner
-      assign north_west = above[j - 1];
-      assign west = centre[j - 1][23:0];
-      assign south_west = below[j - 1];
+      assign north_west = above[2 * i - 1];
+      assign west = centre[2 * i - 1][23:0];
+      assign south_west = below[2 * i - 1][23:0];
     end
 
-    if (EAST) begin : g_east_edge
-      assign north_east = above_east;
-      assign east = east_end;
-      assign south_east = below_east;
-    end else begin : g_east_inner
-      assign north_east = above[j + 1];
-      assign east = centre[j + 1][23:0];
-      assign south_east = below[j + 1];
-    end
-
-    assign raw = {south_east, below[j], south_west, east, west, north_east, above[j], north_west};
+    assign raw = {below[2 * i + 1][23:0], below[2 * i][23:0], south_west,
+                  centre[2 * i + 1][23:0], west,
+                  above[2 * i + 1], above[2 * i], north_west};
 
     // Cells outside the region read as zero. Their slots may hold groups of
     // another sweep, so the mask depends only on the address of slot 5.
-    assign present[0] = has_above & (~WEST | has_left);
+    assign present[0] = has_above & (~WEST | west_open);
     assign present[1] = has_above;
-    assign present[2] = has_above & (~EAST | has_right);
-    assign present[3] = ~WEST | has_left;
-    assign present[4] = ~EAST | has_right;
-    assign present[5] = has_below & (~WEST | has_left);
+    assign present[2] = has_above & (~EAST | east_open);
+    assign present[3] = ~WEST | west_open;
+    assign present[4] = ~EAST | east_open;
+    assign present[5] = has_below & (~WEST | west_open);
     assign present[6] = has_below;
-    assign present[7] = has_below & (~EAST | has_right);
+    assign present[7] = has_below & (~EAST | east_open);
 
     always_comb begin
       for (int k = 0; k < 8; k++) begin
@@ -269,34 +360,54 @@ module tcc_lane_array
     end
 
     tcc_lane u_lane (
-      .clk         (gclk_column[j]),
+      .clk         (gclk_lane[i]),
       .sweep_c1    (slot_tag[5].sweep),
       .sweep_c2    (c1_tag.sweep),
       .ts          (ts),
       .tg          (tg),
       .tb          (tb),
-      .centre      (centre[j]),
+      .centre      (centre[2 * i]),
       .neighbour   (neighbour),
-      .new_state   (lane_cell[j]),
-      .other       (lane_other[j]),
-      .other_label (lane_other_label[j]),
-      .unreached   (lane_unreached[j])
+      .new_state   (state),
+      .other       (other),
+      .other_label (other_label),
+      .unreached   (not_labelled)
     );
 
     tcc_lmax u_lmax (
-      .clk              (gclk_column[j]),
+      .clk              (gclk_lane[i]),
       .ts               (ts),
-      .energy           (centre[j][E_LSB +: 16]),
+      .energy           (centre[2 * i][E_LSB +: 16]),
       .neighbour_energy (neighbour_energy),
-      .labelled         (lane_cell[j][F_LAB]),
-      .is_max           (lane_cell[j][F_MAX]),
-      .other            (lane_other[j]),
-      .peak             (lane_peak[j]),
-      .shared           (lane_shared[j])
+      .labelled         (state[F_LAB]),
+      .is_max           (state[F_MAX]),
+      .other            (other),
+      .peak             (peak),
+      .shared           (shared)
     );
+
+    always_ff @(posedge gclk_lane[i]) begin
+      held_state <= state;
+      held_other_label <= other_label;
+      held_unreached <= not_labelled;
+      held_peak <= peak;
+      held_shared <= shared;
+    end
+
+    assign lane_cell[2 * i] = held_state;
+    assign lane_cell[2 * i + 1] = state;
+    assign lane_other_label[2 * i] = held_other_label;
+    assign lane_other_label[2 * i + 1] = other_label;
+    assign lane_unreached[2 * i] = held_unreached;
+    assign lane_unreached[2 * i + 1] = not_labelled;
+    assign lane_peak[2 * i] = held_peak;
+    assign lane_peak[2 * i + 1] = peak;
+    assign lane_shared[2 * i] = held_shared;
+    assign lane_shared[2 * i + 1] = shared;
   end
 
   // Stage M0: numbering, appends, label matching
+  // Only a second half sees the whole group.
 
   logic             is_sweep1;
   logic             is_sweep7;
@@ -319,12 +430,12 @@ module tcc_lane_array
   logic [3:0]       group_unreached;
   logic [18:0]      group_unreached_e;
 
-  assign is_sweep1 = c2_tag.valid & (c2_tag.sweep == 3'd1);
-  assign is_sweep7 = c2_tag.valid & (c2_tag.sweep == 3'd7);
+  assign is_sweep1 = half & c2_tag.valid & (c2_tag.sweep == 3'd1);
+  assign is_sweep7 = half & c2_tag.valid & (c2_tag.sweep == 3'd7);
   assign max_room = 8'(MAX_LABELS) - max_count;
   assign rec_room = 8'(MAX_RECORDS) - rec_count;
 
-  // Maxima are numbered and records handed out in lane order.
+  // Maxima are numbered and records handed out in position order.
   always_comb begin
     max_seen = 4'd0;
     rec_seen = 4'd0;
@@ -396,7 +507,7 @@ module tcc_lane_array
 
   assign region_start = sweep_start & (sweep == 3'd1);
 
-  always_ff @(posedge gclk_central) begin
+  always_ff @(posedge gclk_group) begin
     m0_cell <= cell_out;
     m0_label_b <= lane_other_label;
     m0_new_max <= new_max;
@@ -408,6 +519,7 @@ module tcc_lane_array
     m0_unreached_e <= group_unreached_e;
   end
 
+  // Counters take every cycle, because a region may start in either half.
   always_ff @(posedge gclk_central) begin
     if (rst | region_start) begin
       max_count <= 8'd0;
@@ -429,17 +541,7 @@ module tcc_lane_array
     end
   endfunction
 
-  // write-back of the group
-  assign wb_valid = m0_tag.valid;
-  assign wb_addr = m0_tag.addr;
-
-  always_comb begin
-    for (int b = 0; b < 4; b++) begin
-      wb_data[b] = {4'd0, m0_cell[2*b+1], 4'd0, m0_cell[2*b]};
-    end
-  end
-
-  // Stage M1: sums of the merged entries
+  // Stage M1: sums of the merged entries, in the first half after M0
 
   logic [7:0][19:0] energy_sum;
   logic [7:0][21:0] mphi_sum;
@@ -467,8 +569,6 @@ module tcc_lane_array
     end
   end
 
-  logic [7:0]       m1_upd_valid;
-  logic [7:0]       m1_app_valid;
   logic [7:0][6:0]  m1_label;
   logic [7:0][6:0]  m1_label_b;
   logic [7:0][19:0] m1_energy;
@@ -476,9 +576,7 @@ module tcc_lane_array
 
   // An appended cell never leads an entry, so its energy field carries the
   // cell energy for the record instead.
-  always_ff @(posedge gclk_central) begin
-    m1_upd_valid <= m0_new_max | m0_lead;
-    m1_app_valid <= m0_new_rec;
+  always_ff @(posedge gclk_sums) begin
     m1_label_b <= m0_label_b;
     for (int j = 0; j < 8; j++) begin
       m1_label[j] <= m0_cell[j][L_LSB +: 7];
@@ -487,13 +585,41 @@ module tcc_lane_array
     end
   end
 
+  // Output
+  // The group leaves in the second half after M1, write-back from M0 and
+  // entries from M1, each valid for that one cycle.
+
+  always_ff @(posedge gclk_central) begin
+    if (rst) begin
+      wb_valid <= 1'b0;
+      upd_valid <= 8'd0;
+      app_valid <= 8'd0;
+      done_q <= 1'b0;
+    end else begin
+      wb_valid <= ~half & m0_tag.valid;
+      upd_valid <= half ? 8'd0 : m0_new_max | m0_lead;
+      app_valid <= half ? 8'd0 : m0_new_rec;
+      done_q <= wb_valid & (wb_addr == 7'(GROUPS - 1));
+    end
+  end
+
   always_ff @(posedge gclk_central) begin
     if (rst | region_start) begin
       unreached <= 11'd0;
       unreached_e <= 26'd0;
-    end else begin
+    end else if (~half) begin
       unreached <= unreached + {7'd0, m0_unreached};
       unreached_e <= unreached_e + {7'd0, m0_unreached_e};
+    end
+  end
+
+  assign sweep_done = done_q;
+
+  assign wb_addr = m0_tag.addr;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      wb_data[b] = {4'd0, m0_cell[2*b+1], 4'd0, m0_cell[2*b]};
     end
   end
 
@@ -513,9 +639,6 @@ module tcc_lane_array
       app[j][R_E_LSB +: 16] = m1_energy[j][15:0];
     end
   end
-
-  assign upd_valid = m1_upd_valid;
-  assign app_valid = m1_app_valid;
 
   assign nmax = max_count;
   assign nrec = rec_count;

@@ -1,6 +1,6 @@
 package tcc_pkg;
 
-  localparam int LANES = 8;
+  localparam int LANES = 4;
   localparam int CELLS_PER_GROUP = 8;
   localparam int GROUPS = 128;
   localparam int MAX_LABELS = 128;
