@@ -10,6 +10,8 @@ from dataclasses import dataclass, field
 
 SIZE = 32
 GROUP_CELLS = 8
+LANES = 4
+GROUP_CYCLES = GROUP_CELLS // LANES
 GROUPS = SIZE * SIZE // GROUP_CELLS
 BEATS = 128
 MAX_LABELS = 128
@@ -34,7 +36,7 @@ UPDATE_MPHI_BITS = 22
 
 # sharing iteration cost beyond two cycles a record, and fixed allowance
 SHARE_DRAIN = 40
-PHASE_ALLOWANCE = 100
+PHASE_ALLOWANCE = 200
 
 # stimulus entry kinds
 BEAT = 0
@@ -404,11 +406,11 @@ def cluster_region(energy, thresholds=RESET_THRESHOLDS, framing=False, region_nu
 # Cycle estimate
 
 def cycle_budget(result):
-    sweep7 = sum(max(1, updates, appends) for updates, appends
+    sweep7 = sum(max(GROUP_CYCLES, updates, appends) for updates, appends
                  in zip(result["group_updates"], result["group_appends"]))
     iteration = 2 * len(result["records"]) + SHARE_DRAIN + 1
     phases = [
-        ("sweeps 1 to 6", 6 * GROUPS),
+        ("sweeps 1 to 6", 6 * GROUPS * GROUP_CYCLES),
         ("sweep 7", sweep7),
         ("sharing", 3 * iteration),
         ("emit", len(result["maxima"]) + 1),

@@ -506,7 +506,7 @@ def test_threshold_update_changes_result():
 def test_gap_entries_change_nothing():
     energy = shower(11)
     plain, _ = model.run_stream(model.region_beats(energy) * 2)
-    spaced, _ = model.run_stream(model.region_beats(energy) + [(model.GAP, 2572)]
+    spaced, _ = model.run_stream(model.region_beats(energy) + [(model.GAP, 5272)]
                                  + model.region_beats(energy))
     assert plain == spaced
 
@@ -516,10 +516,33 @@ def test_gap_entries_change_nothing():
 def test_budget_of_column_region():
     result = model.cluster_region(make_cases.column_region())
     phases = dict(model.cycle_budget(result))
+    assert phases["sweeps 1 to 6"] == 6 * 256
     assert phases["sweep 7"] == 512
     assert phases["sharing"] == 3 * (2 * 128 + 41)
     assert phases["emit"] == 81
-    assert phases["total"] == 768 + 512 + 891 + 81 + 100
+    assert phases["total"] == 1536 + 512 + 891 + 81 + 200
+
+
+def test_budget_of_blank_region_is_two_cycles_a_group():
+    result = model.cluster_region(make_cases.blank())
+    phases = dict(model.cycle_budget(result))
+    assert phases["sweep 7"] == 256
+    assert phases["sharing"] == 3 * 41
+    assert phases["total"] == 1536 + 256 + 123 + 1 + 200
+
+
+def test_sweep7_group_takes_the_larger_of_two_cycles_and_its_entries():
+    result = {"group_updates": [0, 1, 2, 3, 8] + [0] * 123,
+              "group_appends": [1, 0, 2, 0, 5] + [0] * 123,
+              "records": [], "maxima": []}
+    phases = dict(model.cycle_budget(result))
+    assert phases["sweep 7"] == 2 + 2 + 2 + 3 + 8 + 2 * 123
+
+
+def test_worst_case_estimate_meets_the_interval():
+    worst = 6 * 256 + 512 + 3 * (2 * 128 + 41) + 150 + 200
+    assert worst == 3289
+    assert worst <= make_cases.REGION_INTERVAL == 5400
 
 
 def test_workload_regions_within_budget():
@@ -528,7 +551,7 @@ def test_workload_regions_within_budget():
     assert max(len(r["records"]) for r in results) == 128
     assert max(len(r["maxima"]) for r in results) == 128
     assert any(min(r["added_per_sweep"][:4]) > 0 for r in results)
-    assert all(dict(model.cycle_budget(r))["total"] <= 2421 for r in results)
+    assert all(dict(model.cycle_budget(r))["total"] <= 3289 for r in results)
     assert not any(r["record_overflow"] or r["maxima_overflow"] for r in results)
 
 
@@ -537,13 +560,13 @@ def test_budget_command_prints_every_region(capsys):
     assert model.main(["--budget", path]) == 0
     lines = capsys.readouterr().out.splitlines()
     assert len(lines) == 10
-    assert lines[0].endswith("total 2352")
+    assert lines[0].endswith("total 3220")
 
 
 def test_workload_regions_start_every_interval():
     entries = make_cases.workload_case().entries
     gaps = [value for kind, value in entries if kind == model.GAP]
-    assert gaps == [2700 - 128] * 10
+    assert gaps == [5400 - 128] * 10
 
 
 # Case files
