@@ -64,7 +64,10 @@
       "+test=thresholds",
       "+test=empty",
       "+test=resets",
-      "+test=crossing"
+      "+test=crossing",
+      "+test=stall",
+      "+test=crossing +core_period_ns=2.2 +ring_phase_ns=0.61",
+      "+test=resets +ring_period_ns=13.7 +ring_phase_ns=0.37"
     ]
   },
   "spec": "doc/specification.rst",

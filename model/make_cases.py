@@ -340,6 +340,20 @@ def thresholds_case():
     return stimulus
 
 
+def stall_case():
+    """Back-to-back regions that fill the append and update queues, so the
+    sweeps stall on the arbiter while the previous region's words are held."""
+    rng = random.Random(4)
+    stimulus = Stimulus()
+    for _ in range(2):
+        stimulus.region(packed_region(rng))
+        stimulus.region(many_maxima_region(rng))
+        stimulus.region(column_region(rng))
+        stimulus.region(shower_region(rng, 6, peak_range=(3000, 30000), spread_range=(16, 40)))
+        stimulus.region(stripe_region(rng))
+    return stimulus
+
+
 def empty_case():
     rng = random.Random(0)
     energy = blank()
@@ -360,6 +374,7 @@ CASES = {
     "framing": framing_case,
     "thresholds": thresholds_case,
     "empty": empty_case,
+    "stall": stall_case,
 }
 
 

@@ -5,7 +5,11 @@ module tcc_tb;
 
   localparam int STIM_DEPTH = 65536;
   localparam int EXPECT_DEPTH = 32768;
-  localparam int REGION_BUDGET = 2700;
+  // The region interval is 2,700 cycles at eight lanes and scales inversely
+  // with the lane count, as does the length of a sweep.
+  localparam int LANES = tcc_pkg::LANES;
+  localparam int GROUP_CYCLES = 8 / LANES;
+  localparam int REGION_BUDGET = 2700 * 8 / LANES;
   localparam int CORE_RESET_CYCLES = 8;
   localparam int RING_RESET_CYCLES = 4;
   localparam int POWER_UP_CORE_CYCLES = 48;
@@ -73,6 +77,7 @@ module tcc_tb;
   real core_period_ns = 0.889;
   real ring_period_ns = 10.0;
   real ring_phase_ns = 3.217;
+  int phase_steps = 8;
   int unsigned seed = 1;
   int ready_low_pct = 10;
   int ready_bursts = 0;
@@ -316,6 +321,12 @@ module tcc_tb;
     end
   endtask
 
+  // A probe can ask for the next rising ring edge to land a set time after
+  // a rising core edge. The ring cycle is stretched to get there, which the
+  // asynchronous ring allows.
+  bit ring_align_request = 1'b0;
+  real ring_align_ns = 0.0;
+
   task automatic ring_clock();
     #(ring_phase_ns);
     forever begin
@@ -323,7 +334,18 @@ module tcc_tb;
       #(ring_period_ns / 2.0);
       ring_clk = 1'b0;
       #(ring_period_ns / 2.0);
+      if (ring_align_request) begin
+        @(posedge core_clk);
+        #(ring_align_ns);
+        ring_align_request = 1'b0;
+      end
     end
+  endtask
+
+  // Called in the low half of a ring cycle.
+  task automatic ring_align(real offset_ns);
+    ring_align_ns = offset_ns;
+    ring_align_request = 1'b1;
   endtask
 
   // Cluster stream sink
@@ -465,7 +487,8 @@ module tcc_tb;
     repeat (cycles) @(negedge ring_clk);
     ring_rst_n = 1'b1;
     @(negedge ring_clk);
-    ring_known = 1'b0;
+    ring_content = RESET_THRESHOLDS;
+    ring_known = 1'b1;
     holding_thresholds = RESET_THRESHOLDS;
     mark_progress();
   endtask
@@ -908,12 +931,12 @@ module tcc_tb;
     note("core reset during processing");
     send_probe();
     send_probe();
-    wait_core(300);
+    wait_core(300 * GROUP_CYCLES);
     core_reset_then_probe(CORE_RESET_CYCLES);
 
     // core reset at several points of a dense region, output held back
     for (int i = 0; i < dense_resets; i++) begin
-      int offset = 150 + 600 * i + random_below(3, 400);
+      int offset = (150 + 600 * i + random_below(3, 400)) * GROUP_CYCLES;
       note($sformatf("core reset %0d cycles after a dense region", offset));
       ready_force = 1;
       stage_dense();
@@ -985,6 +1008,53 @@ module tcc_tb;
     // core reset at its minimum length after an update
     note("core reset after an update");
     core_reset_then_probe(CORE_RESET_CYCLES);
+  endtask
+
+  // Core edges from the end of a shift to a release before the update edge,
+  // which comes half a ring period later.
+  function automatic int release_edges(int offset);
+    int half_ring_edges = int'($floor(ring_period_ns / 2.0 / core_period_ns));
+    int edges = half_ring_edges + 6 + offset;
+    return (edges < 1) ? 1 : edges;
+  endfunction
+
+  // Update edges, and the ring reset release with an update on the first ring
+  // edge after it, at phase_steps phases of the core cycle. The release edge
+  // stands at a fixed phase and the update edge moves, so the toggle and the
+  // reset state reach the core a varying number of core cycles apart. The
+  // shift register is restored by the reset, so that update loads the reset
+  // thresholds.
+  task automatic run_phase_sweep();
+    logic [47:0] word;
+    for (int step = 0; step < phase_steps; step++) begin
+      real offset = core_period_ns * step / phase_steps + 0.005;
+      note($sformatf("update edge %0.3f ns after a core edge", offset));
+      word = new_thresholds();
+      ring_shift_word(word);
+      ring_align(offset);
+      ring_pulse_update();
+      wait_core(20);
+      set_pending(word);
+      check_probe("update at this phase");
+
+      note($sformatf("ring reset, then an update on the first ring edge after it, %0.3f ns after a core edge",
+                     offset));
+      @(negedge ring_clk);
+      ring_rst_n = 1'b0;
+      repeat (RING_RESET_CYCLES) @(negedge ring_clk);
+      ring_rst_n = 1'b1;
+      @(negedge ring_clk);
+      ring_align(0.5 * core_period_ns);
+      @(negedge ring_clk);
+      ring_content = RESET_THRESHOLDS;
+      ring_known = 1'b1;
+      holding_thresholds = RESET_THRESHOLDS;
+      ring_align(offset);
+      ring_pulse_update();
+      wait_core(20);
+      set_pending(RESET_THRESHOLDS);
+      check_probe("update on the first ring edge after the ring reset");
+    end
   endtask
 
   // Threshold crossing
@@ -1101,7 +1171,7 @@ module tcc_tb;
           // region is in, so that region uses it.
           if (offset < 0) begin
             wait (shifts_done != shifts_before);
-            repeat (11 + offset) @(negedge core_clk);
+            repeat (release_edges(offset)) @(negedge core_clk);
           end else begin
             wait (update_edges != edges_before);
             repeat (offset + 1) @(negedge core_clk);
@@ -1138,6 +1208,8 @@ module tcc_tb;
     end
     note("core reset after the ring resets");
     core_reset_then_probe(CORE_RESET_CYCLES);
+
+    run_phase_sweep();
   endtask
 
   // Verdict
@@ -1145,7 +1217,7 @@ module tcc_tb;
     finished = 1'b1;
     if (test_name == "workload") begin
       $display("FIGURE region_cycles %0d", max_region_cycles);
-      $display("FIGURE lanes 8");
+      $display("FIGURE lanes %0d", LANES);
     end
     $display("%s: %0d words checked, %0d regions timed, longest region %0d cycles, %0d core resets, %0d errors",
              test_name, words_checked, regions_timed, max_region_cycles, core_resets, errors);
@@ -1180,11 +1252,19 @@ module tcc_tb;
         gap_pct = 5;
       end
       "empty": ready_low_pct = 30;
+      "stall": begin
+        ready_low_pct = 40;
+        ready_bursts = 1;
+      end
       default: ready_low_pct = 10;
     endcase
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("case_dir=%s", case_dir));
     void'($value$plusargs("period_ns=%f", core_period_ns));
+    void'($value$plusargs("core_period_ns=%f", core_period_ns));
+    void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
+    void'($value$plusargs("ring_phase_ns=%f", ring_phase_ns));
+    void'($value$plusargs("phase_steps=%d", phase_steps));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("ready_low_pct=%d", ready_low_pct));
     void'($value$plusargs("ready_bursts=%d", ready_bursts));
