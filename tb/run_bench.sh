@@ -23,7 +23,7 @@ runs=(
   "+test=empty"
   "+test=resets"
   "+test=crossing"
-  "+test=stall"
+  "+test=stall +stall_halves=1"
   "+test=crossing +core_period_ns=2.2 +ring_phase_ns=0.61"
   "+test=resets +ring_period_ns=13.7 +ring_phase_ns=0.37"
 )
@@ -56,7 +56,7 @@ sources=(rtl/tcc_pkg.sv)
 for file in rtl/*.sv; do
   [ "$file" = rtl/tcc_pkg.sv ] || sources+=("$file")
 done
-sources+=(rtl/macros/*.sv tb/models/*.sv tb/tcc_tb.sv)
+sources+=(rtl/macros/*.sv tb/models/*.sv tb/tcc_tb.sv tb/tcc_stall_halves.sv)
 
 # Build
 mkdir -p "$build/logs"
