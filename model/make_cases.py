@@ -204,6 +204,88 @@ def two_sharing_region():
     return energy
 
 
+def group_edge_region():
+    """Maxima at the east end of row 0 and the west end of row 1, in adjacent groups."""
+    energy = blank()
+    energy[0][31] = 300
+    energy[1][0] = 400
+    return energy
+
+
+def first_last_row_region():
+    """Row 31 against row 0 of the same column, which must never meet."""
+    energy = blank()
+    energy[31][25] = 200
+    energy[0][25] = 300
+    return energy
+
+
+def last_row_region():
+    """High energies along row 31, maxima at even phi."""
+    energy = blank()
+    for phi in range(SIZE):
+        energy[31][phi] = 3000 + 37 * phi if phi % 2 == 0 else 600
+    return energy
+
+
+def first_row_region():
+    """Maxima at every even phi of row 0, the odd cells between them shared."""
+    energy = blank()
+    for phi in range(SIZE):
+        energy[0][phi] = 300 if phi % 2 == 0 else 100
+    return energy
+
+
+def growth_chain_region(maximum, chain, energy_value=100):
+    """One maximum of 1,000 in row 0 and a chain of cells along the row."""
+    energy = blank()
+    energy[0][maximum] = 1000
+    for phi in chain:
+        energy[0][phi] = energy_value
+    return energy
+
+
+def sweep2_region():
+    """(0,4), the first cell of the chain, is labelled in sweep 2 at an even
+    position of group 0, and the chain ends at (0,8) in sweep 6."""
+    return growth_chain_region(3, range(4, 9))
+
+
+def sweep6_region():
+    """(0,6) is reached only in sweep 6 at an even position of group 0. Used
+    with Tb above Tg, so the boundary rule leaves it out where growth would not."""
+    return growth_chain_region(11, range(6, 11))
+
+
+def sweep7_region():
+    """(0,5) becomes a boundary cell of cluster 1 in sweep 6, and (0,4) beside
+    it must stay unlabelled, so cluster 1 holds 1,410."""
+    energy = blank()
+    energy[0][0] = 300
+    energy[0][10] = 1000
+    for phi in range(6, 10):
+        energy[0][phi] = 100
+    energy[0][4] = energy[0][5] = 10
+    return energy
+
+
+def first_half_maxima_region():
+    """Two maxima at even positions of group 0, both first-half results."""
+    energy = blank()
+    energy[0][0] = 300
+    energy[0][4] = 300
+    return energy
+
+
+def maxima_rows_region(rows=range(0, 16, 2)):
+    """128 maxima, every even phi of eight rows, four in each of 32 groups."""
+    energy = blank()
+    for eta in rows:
+        for phi in range(0, SIZE, 2):
+            energy[eta][phi] = 500
+    return energy
+
+
 def threshold_region(rng):
     """Showers over noise that sits around the usual thresholds, so every
     threshold change moves the result."""
@@ -290,6 +372,19 @@ def review_case():
     stimulus.region(full_energy_region())
     stimulus.region(stripe_region())
     stimulus.region(wide_cluster_region())
+
+    # four-lane schedule
+    stimulus.region(group_edge_region())
+    stimulus.region(first_last_row_region())
+    stimulus.region(last_row_region())
+    stimulus.region(first_row_region())
+    stimulus.region(sweep2_region())
+    stimulus.region(sweep7_region())
+    stimulus.region(first_half_maxima_region())
+    stimulus.region(maxima_rows_region())
+    stimulus.thresholds(160, 80, 120)
+    stimulus.region(sweep6_region())
+    stimulus.thresholds(*model.RESET_THRESHOLDS)
     return stimulus
 
 

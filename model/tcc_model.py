@@ -405,12 +405,23 @@ def cluster_region(energy, thresholds=RESET_THRESHOLDS, framing=False, region_nu
 
 # Cycle estimate
 
+def group_maxima(result):
+    counts = [0] * GROUPS
+    for eta, phi in result["maxima"]:
+        counts[address(eta, phi) // GROUP_CELLS] += 1
+    return counts
+
+
 def cycle_budget(result):
+    # A group of sweep 1 or 7 takes two cycles, or one for each of its
+    # clearing updates, updates or appends beyond two.
+    sweep1 = sum(max(GROUP_CYCLES, count) for count in group_maxima(result))
     sweep7 = sum(max(GROUP_CYCLES, updates, appends) for updates, appends
                  in zip(result["group_updates"], result["group_appends"]))
     iteration = 2 * len(result["records"]) + SHARE_DRAIN + 1
     phases = [
-        ("sweeps 1 to 6", 6 * GROUPS * GROUP_CYCLES),
+        ("sweep 1", sweep1),
+        ("sweeps 2 to 6", 5 * GROUPS * GROUP_CYCLES),
         ("sweep 7", sweep7),
         ("sharing", 3 * iteration),
         ("emit", len(result["maxima"]) + 1),

@@ -410,6 +410,82 @@ def test_s4_record_overflow_group():
         assert words[numbers[(row, phi)]]["energy"] == expected
 
 
+# Four-lane review cases
+
+def test_l1_maxima_either_side_of_a_group_edge():
+    result = model.cluster_region(make_cases.group_edge_region())
+    assert result["maxima"] == [(0, 31), (1, 0)]
+    assert [(c["index"], c["energy"], c["address"]) for c in clusters(result)] == [
+        (0, 300, 31), (1, 400, 32)]
+    assert trailer(result)["unreached"] == 0
+
+
+def test_l1_last_row_does_not_reach_first_row():
+    result = model.cluster_region(make_cases.first_last_row_region())
+    assert result["maxima"] == [(0, 25), (31, 25)]
+    assert [c["energy"] for c in clusters(result)] == [300, 200]
+    assert trailer(result)["unreached"] == 0
+
+
+def test_l1_region_after_high_last_row():
+    first = make_cases.last_row_region()
+    second = make_cases.first_row_region()
+    words, results = model.run_stream(model.region_beats(first) + model.region_beats(second))
+    assert len(results[0]["maxima"]) == 16
+    alone = model.cluster_region(second, region_number=1)
+    assert results[1]["words"] == alone["words"]
+    assert alone["maxima"] == [(0, phi) for phi in range(0, SIZE, 2)]
+    assert len(alone["records"]) == 15
+    assert trailer(alone)["unreached"] == 0
+
+
+def test_l2_boundary_cell_beside_sweep7_group0():
+    result = model.cluster_region(make_cases.sweep7_region(), (160, 80, 0))
+    assert result["boundary"][0][5]
+    assert label_at(result, 0, 5) == 1
+    assert label_at(result, 0, 4) is None
+    assert [c["energy"] for c in clusters(result)] == [300, 1410]
+    assert trailer(result)["unreached"] == 0
+
+
+def test_l2_growth_at_even_position_in_sweep2():
+    # decided as sweep 1, (0,4) would wait a sweep and (0,8) would stay out
+    result = model.cluster_region(make_cases.sweep2_region(), (160, 80, 0))
+    assert [label_at(result, 0, phi) for phi in range(3, 10)] == [0] * 6 + [None]
+    assert result["boundary"][0][8]
+    assert [c["energy"] for c in clusters(result)] == [1500]
+    assert trailer(result)["unreached"] == 0
+
+
+def test_l2_boundary_rule_at_even_position_in_sweep6():
+    # decided as sweep 5, (0,6) would be taken as a growth cell
+    result = model.cluster_region(make_cases.sweep6_region(), (160, 80, 120))
+    assert [label_at(result, 0, phi) for phi in range(6, 12)] == [None] + [0] * 5
+    assert [c["energy"] for c in clusters(result)] == [1400]
+    fields = trailer(result)
+    assert (fields["unreached"], fields["unreached_energy"]) == (1, 100)
+
+    result = model.cluster_region(make_cases.sweep6_region(), (160, 80, 0))
+    assert [c["energy"] for c in clusters(result)] == [1500]
+
+
+def test_l3_two_first_half_maxima_count_once():
+    result = model.cluster_region(make_cases.first_half_maxima_region())
+    assert result["maxima"] == [(0, 0), (0, 4)]
+    assert trailer(result)["clusters"] == 2
+    assert len(clusters(result)) == 2
+
+
+def test_l5_four_maxima_in_each_of_32_groups():
+    result = model.cluster_region(make_cases.maxima_rows_region())
+    assert len(result["maxima"]) == 128
+    assert not result["maxima_overflow"]
+    counts = model.group_maxima(result)
+    assert sorted(counts, reverse=True)[:33] == [4] * 32 + [0]
+    phases = dict(model.cycle_budget(result))
+    assert phases["sweep 1"] == 32 * 4 + 96 * 2 == 320
+
+
 # Stream, framing and thresholds
 
 def shower(seed):
@@ -514,21 +590,24 @@ def test_gap_entries_change_nothing():
 # Cycle estimate
 
 def test_budget_of_column_region():
+    # 80 maxima, four in each of 20 groups
     result = model.cluster_region(make_cases.column_region())
     phases = dict(model.cycle_budget(result))
-    assert phases["sweeps 1 to 6"] == 6 * 256
+    assert phases["sweep 1"] == 20 * 4 + 108 * 2
+    assert phases["sweeps 2 to 6"] == 5 * 256
     assert phases["sweep 7"] == 512
     assert phases["sharing"] == 3 * (2 * 128 + 41)
     assert phases["emit"] == 81
-    assert phases["total"] == 1536 + 512 + 891 + 81 + 200
+    assert phases["total"] == 296 + 1280 + 512 + 891 + 81 + 200 == 3260
 
 
 def test_budget_of_blank_region_is_two_cycles_a_group():
     result = model.cluster_region(make_cases.blank())
     phases = dict(model.cycle_budget(result))
+    assert phases["sweep 1"] == 256
     assert phases["sweep 7"] == 256
     assert phases["sharing"] == 3 * 41
-    assert phases["total"] == 1536 + 256 + 123 + 1 + 200
+    assert phases["total"] == 256 + 1280 + 256 + 123 + 1 + 200
 
 
 def test_sweep7_group_takes_the_larger_of_two_cycles_and_its_entries():
@@ -539,9 +618,16 @@ def test_sweep7_group_takes_the_larger_of_two_cycles_and_its_entries():
     assert phases["sweep 7"] == 2 + 2 + 2 + 3 + 8 + 2 * 123
 
 
+def test_sweep1_group_takes_one_cycle_a_maximum_beyond_two():
+    result = {"group_updates": [0] * 128, "group_appends": [0] * 128, "records": [],
+              "maxima": [(0, 0), (0, 2), (0, 4), (0, 6), (0, 9), (0, 11), (0, 13), (1, 0)]}
+    phases = dict(model.cycle_budget(result))
+    assert phases["sweep 1"] == 4 + 3 + 2 * 126
+
+
 def test_worst_case_estimate_meets_the_interval():
-    worst = 6 * 256 + 512 + 3 * (2 * 128 + 41) + 150 + 200
-    assert worst == 3289
+    worst = 320 + 5 * 256 + 512 + 3 * (2 * 128 + 41) + 150 + 200
+    assert worst == 3353
     assert worst <= make_cases.REGION_INTERVAL == 5400
 
 
@@ -551,7 +637,9 @@ def test_workload_regions_within_budget():
     assert max(len(r["records"]) for r in results) == 128
     assert max(len(r["maxima"]) for r in results) == 128
     assert any(min(r["added_per_sweep"][:4]) > 0 for r in results)
-    assert all(dict(model.cycle_budget(r))["total"] <= 3289 for r in results)
+    totals = [dict(model.cycle_budget(r))["total"] for r in results]
+    assert max(totals) == 3260
+    assert all(total <= 3353 <= make_cases.REGION_INTERVAL for total in totals)
     assert not any(r["record_overflow"] or r["maxima_overflow"] for r in results)
 
 
@@ -560,7 +648,7 @@ def test_budget_command_prints_every_region(capsys):
     assert model.main(["--budget", path]) == 0
     lines = capsys.readouterr().out.splitlines()
     assert len(lines) == 10
-    assert lines[0].endswith("total 3220")
+    assert lines[0].endswith("total 3260")
 
 
 def test_workload_regions_start_every_interval():
