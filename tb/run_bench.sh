@@ -12,7 +12,7 @@ jobs="${BENCH_JOBS:-3}"
 period_ns="${PERIOD_NS:-0.889}"
 random_start="${RANDOM_START:-}"
 
-# Runs, as listed for sign-off
+# Runs, as listed for sign-off, and the forced stall, which only this build has
 runs=(
   "+test=workload"
   "+test=random"
@@ -24,6 +24,7 @@ runs=(
   "+test=resets"
   "+test=crossing"
   "+test=stall +stall_halves=1"
+  "+test=stall +stall_force_pct=20 +stall_halves=1"
   "+test=crossing +core_period_ns=2.2 +ring_phase_ns=0.61"
   "+test=resets +ring_period_ns=13.7 +ring_phase_ns=0.37"
 )
@@ -56,7 +57,8 @@ sources=(rtl/tcc_pkg.sv)
 for file in rtl/*.sv; do
   [ "$file" = rtl/tcc_pkg.sv ] || sources+=("$file")
 done
-sources+=(rtl/macros/*.sv tb/models/*.sv tb/tcc_tb.sv tb/tcc_stall_halves.sv)
+sources+=(rtl/macros/*.sv tb/models/*.sv tb/tcc_tb.sv tb/tcc_stall_halves.sv \
+  tb/tcc_lane_checks.sv tb/tcc_stall_force.sv)
 
 # Build
 mkdir -p "$build/logs"
@@ -95,7 +97,7 @@ export -f run_one
 
 printf '%s\n' "${runs[@]}" | xargs -P "$jobs" -I{} bash -c 'run_one "$1"' _ {}
 
-# Verdicts: the last line of the run's own output, Verilator's report lines aside
+# Verdicts. The bound checks print their summaries after the bench's own verdict.
 passed=0
 failed=0
 total_seconds=0
@@ -103,8 +105,7 @@ for run in "${runs[@]}"; do
   name="$(echo "${run//+/}" | tr ' ' ',')"
   log="$build/logs/$name.log"
   read -r _ status seconds < "$log.status" 2>/dev/null || { status=99; seconds=0; }
-  last="$(grep -v '^- ' "$log" 2>/dev/null | tail -1)"
-  if [ "$status" = 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '^%Error' "$log"; then
+  if [ "$status" = 0 ] && grep -qx 'BENCH PASS' "$log" && ! grep -q -e 'BENCH FAIL' -e '^%Error' "$log"; then
     verdict=PASS
     passed=$((passed + 1))
   else
@@ -113,7 +114,7 @@ for run in "${runs[@]}"; do
   fi
   total_seconds=$(awk -v a="$total_seconds" -v b="$seconds" 'BEGIN { printf "%.1f", a + b }')
   printf '%-20s %s %6.1f s\n' "$name" "$verdict" "$seconds"
-  grep -h '^FIGURE' "$log" 2>/dev/null | sed 's/^/    /'
+  grep -h -e '^FIGURE' -e '^lane checks:' -e '^stall halves:' -e '^stall force:' "$log" 2>/dev/null | sed 's/^/    /'
   if [ "$verdict" = FAIL ]; then
     grep -h -e '^ERROR' -e '^%Error' "$log" 2>/dev/null | head -5 | sed 's/^/    /'
   fi

@@ -34,10 +34,13 @@ module tcc_stall_halves (
   end
 
   final begin
-    if (required && (rises[0] == 0 || rises[1] == 0 || falls[0] == 0 || falls[1] == 0)) begin
-      $display("ERROR stall halves: rises %0d and %0d, falls %0d and %0d in the first and second half",
+    if (required) begin
+      $display("stall halves: rises %0d and %0d, falls %0d and %0d in the first and second half",
                rises[0], rises[1], falls[0], falls[1]);
-      $display("BENCH FAIL");
+      if (rises[0] == 0 || rises[1] == 0 || falls[0] == 0 || falls[1] == 0) begin
+        $display("ERROR stall halves: the stall did not rise and fall in both halves");
+        $display("BENCH FAIL");
+      end
     end
   end
 
