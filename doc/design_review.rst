@@ -1,8 +1,9 @@
 TCC design review
 =================
 
-These are the faults found in the plan before design work, and a second set
-of cases raised against it later. Each row gives the failing case, its
+These are the faults found in the plan before design work, a second set
+of cases raised against it later, and the faults found in the schedule of
+four lanes. Each row gives the failing case, its
 severity, the fix, and the test or run that covers it, with its state in the
 current tree. "Bench" names a run
 of the top-level testbench, "model" a test of the reference model.
@@ -165,3 +166,114 @@ Second review
        queue holds two groups of eight.
      - Model ``test_s4_record_overflow_group``, bench ``overflow``. State:
        both pass.
+
+Four-lane review
+----------------
+
+At four lanes a group of eight cells takes two cycles, and the window steps
+once a group. The first three rows come from lane-array registers that moved
+once a cycle at eight lanes and were carried over unchanged. The fixes are
+in the specification's Group schedule and Cycle budget and in the lane
+array. The bench's checks of the lane array are bound in by
+``tb/run_bench.sh`` only, because sign-off's bench may not reach inside the
+design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, state
+   * - L1
+     - The edge masks were registered every cycle from the tag of slot 4, so
+       the second half of a group used the next group's masks. With
+       E(0,31) = 300 and E(1,0) = 400 the region sends one cluster and
+       counts (0,31) as unreached, where two clusters are expected. Row 0
+       also took the rows above as present, and row 31 the rows below, for
+       example (31,25) against (0,25).
+     - high
+     - The masks are decoded from the tag of the group in the middle slot
+       when the window steps, so both halves of a group use that group's
+       edges.
+     - Model ``test_l1_maxima_either_side_of_a_group_edge``,
+       ``test_l1_last_row_does_not_reach_first_row`` and
+       ``test_l1_region_after_high_last_row`` (a region after one with
+       high energies in row 31), and the same regions in bench ``review``.
+       State: all pass. With the masks decoded in both halves, ``review``
+       fails on these regions.
+   * - L2
+     - The slot tags stepped with the window while the lane stages stepped
+       every cycle, so stage 2 decided position 2i of group a in the second
+       half under the tag of group a-1. At a sweep boundary the even
+       positions of group 0 are decided as the previous sweep. With
+       ``Ts`` = 160, ``Tg`` = 80, ``Tb`` = 0, E(0,0) = 300, E(0,10) = 1000,
+       E(0,6..9) = 100 and E(0,4) = E(0,5) = 10, (0,4) takes label 1 in
+       sweep 7 and cluster 1 reports 1,420 instead of 1,410.
+     - high
+     - Every stage carries its group's tag (valid, sweep, address, half).
+       The lane stages copy it every cycle, and the reader, the window and
+       the slot tags step at the end of a second half.
+     - Model ``test_l2_boundary_cell_beside_sweep7_group0`` (6 to 7,
+       cluster 1 of 1,410), ``test_l2_growth_at_even_position_in_sweep2``
+       (1 to 2, 1,500 with no unreached cell) and
+       ``test_l2_boundary_rule_at_even_position_in_sweep6`` (5 to 6 with
+       ``Tb`` = 120, 1,400 and one unreached cell of 100), the same regions
+       in bench ``review``, and the bound check that each lane stage decides
+       under its own group's sweep. State: all pass. With the fault in a
+       scratch copy, the three regions give 1,420, 1,400 and 1,500 and the
+       check fails. The 5 to 6 case needs ``Tb`` above ``Tg``, because
+       otherwise sweep 7, decided as sweep 6, labels the missed cell anyway.
+   * - L3
+     - With the tags stepping every cycle, a group's tag is valid for two
+       cycles at every stage, and the counters and ``sweep_done`` act twice.
+       Maxima at (0,0) and (0,4), both of 300, give a trailer of four
+       clusters where two are expected, and ``sweep_done`` pulses twice a
+       sweep, so the iterations start after sweep 4.
+     - medium
+     - The counters, the group's outputs and ``sweep_done`` act only on a
+       second-half tag, once a group.
+     - Model ``test_l3_two_first_half_maxima_count_once``, the region in
+       bench ``review``, and the bound checks that ``sweep_done`` pulses
+       seven times a region and that ``nmax``, ``nrec`` and ``unreached``
+       advance at most once a group. State: all pass, and each check was
+       seen to fail on a mutant of a scratch copy.
+   * - L4
+     - The Floorplan section kept the outline of the eight-lane placement
+       (13,685 um2 of cells, ``a`` = 82 um, 54.5% over the L), which the
+       four-lane cells would fill to about 48.8%.
+     - medium
+     - The outline is derived again from the first four-lane placement at
+       54%.
+     - The first four-lane placement with ``make check-floorplan``:
+       ``a`` = 81.6 um, a box of 244.8 by 163.2 um (39,951 um2) and 54.0%
+       utilisation over the L. State: passes. No bench or model test
+       applies.
+   * - L5
+     - The budget row for sweeps 1 to 6 (1,536 cycles) left out the
+       clearing updates of sweep 1. Maxima at every even phi of rows 0, 2,
+       ..., 14 are 128 maxima, four in each of 32 groups, so sweep 1 takes
+       32 x 4 + 96 x 2 = 320 cycles.
+     - low
+     - Sweep 1 is budgeted like sweep 7, max(2, updates) cycles a group,
+       320 in the worst case. The total becomes 3,353 against 5,400.
+     - Model ``test_l5_four_maxima_in_each_of_32_groups`` and
+       ``test_worst_case_estimate_meets_the_interval``, the region in
+       bench ``review``, and bench ``workload``, whose stripe region has
+       the same 128 maxima. State: all pass, and ``workload`` prints
+       ``FIGURE region_cycles 3052`` for its longest region.
+   * - L6
+     - The model's cycle estimate was written for eight lanes (6 x 128
+       cycles for sweeps 1 to 6, one cycle as a group's minimum in sweep 7,
+       an allowance of 100), and its column-region test expected 2,352.
+       Brought to four lanes, it still charged sweep 1 at two cycles a
+       group, so the model and the specification differed.
+     - low
+     - The estimate takes 256 cycles a sweep, max(2, updates, appends)
+       cycles a group in sweeps 1 and 7, and an allowance of 200.
+     - Model ``test_budget_of_column_region`` (80 maxima, four in each of
+       20 groups: 296 + 1,280 + 512 + 891 + 81 + 200 = 3,260) and
+       ``test_workload_regions_within_budget`` (largest 3,260, every region
+       within 3,353 and 5,400). State: both pass.
