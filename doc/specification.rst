@@ -37,6 +37,12 @@ with four lanes (see `Group schedule`_). Counts of five to seven would leave
 lanes idle in this bank layout and are not used. The RTL stops at
 elaboration for any value other than four.
 
+The four-lane synthesis gave 66,583 cells (22,174 registers), which is the
+corrected planned size. It is 33% over the 50,000-cell estimate, because
+only the lane slices halve: the window and the central part of the lane
+array, the accumulator's tables and the arbiter's update engine do not
+depend on the lane count. Nothing was padded or cut.
+
 Formats
 -------
 
@@ -571,25 +577,29 @@ Floorplan
 The outline is an L: a box ``3a`` wide and ``2a`` high with the north-east
 quarter cut away for the link deserializer. The L covers ``4.5 a^2``. The plan
 took about 8,900 um2 of cells and 2,810 um2 of macros at 54% utilisation,
-which gave ``a`` of about 70 um. The first placement of the full design has
-13,685 um2 of cells (scan flip-flops, taps and placement buffers included)
-and 2,809 um2 of macros, so 54% needs 30,540 um2 and ``a`` = 82 um.
+which gave ``a`` of about 70 um.
 
-The RTL is frozen at commit 11a38ce, the last change under ``rtl/``. Its
-synthesis gives 11,387 um2 of standard cells and 2,809 um2 of macros
-(14,196 um2). At 54% that alone would need an L of 26,290 um2 and ``a`` of
-76.4 um. The swap to scan flip-flops and the repair buffers of placement add
-2,298 um2 (20% of the standard cells), so the outline is fixed from the placed area instead:
+The RTL is frozen again at commit 3d8e1f5, the four-lane lane array, the last
+change under ``rtl/``. The reason for the change was the sizing rule for the
+lane count. Its synthesis gives 11,099 um2 of standard cells and 2,809 um2 of
+macros (13,908 um2, run synth-2). The swap to scan flip-flops, the taps and
+the repair buffers of placement bring the cells to 13,371 um2 (20% over
+synthesis), so the outline is fixed from the placed area: 16,180 um2 at 54%
+needs an L of 29,963 um2, and ``a`` = 81.6 um.
 
 ==========================  ============================
 Item                        Value
 ==========================  ============================
-``a``                       82 um
-box (``die_area_um2``)      246 by 164 um, 40,344 um2
-L                           30,258 um2
-notch                       (123, 82) to (246, 164) um
-placed utilisation of L     54.5%
+``a``                       81.6 um
+box (``die_area_um2``)      244.8 by 163.2 um, 39,951 um2
+L                           29,964 um2
+notch                       (122.4, 81.6) to (244.8, 163.2) um
+placed utilisation of L     54.0%
 ==========================  ============================
+
+The eight-lane design had ``a`` = 82 um (246 by 164 um, 40,344 um2). The
+four-lane area is only 2% smaller, because the lane count halves the lane
+slices alone (see `Names and parameters`_).
 
 Later RTL changes need a reason from a report, a review or a failing test.
 

@@ -58,7 +58,9 @@ set die_height [expr {$die_y1 - $die_y0}]
 set a [expr {$die_height / 2}]
 result [expr {abs($die_width - 3 * $a) < 0.01 && $die_x0 == 0 && $die_y0 == 0}] \
     "outline 3a by 2a" "die is $die_width by $die_height"
-set notch [list [expr {1.5 * $a}] $a $die_width $die_height]
+# Halving is exact in floating point, so the notch's edges equal the
+# floorplan's to the bit, where 1.5 times a need not.
+set notch [list [expr {$die_width / 2}] [expr {$die_height / 2}] $die_width $die_height]
 puts [format "a = %.2f um, notch %s" $a $notch]
 
 # notch: no rows, cells, wires or straps, and blocked for placement and routing

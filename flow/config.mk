@@ -24,9 +24,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(TCC_ROOT)/flow/parasitics.tcl
 
-# floorplan: a box 3a by 2a with a = 82 um, less the north-east quarter
-export DIE_AREA = 0 0 246 164
-export CORE_AREA = 1.08 1.08 244.92 162.92
+# floorplan: a box 3a by 2a with a = 81.6 um, less the north-east quarter
+export DIE_AREA = 0 0 244.8 163.2
+export CORE_AREA = 1.08 1.08 243.72 162.12
 export POST_FLOORPLAN_TCL = $(TCC_ROOT)/flow/floorplan.tcl
 export PRE_MACRO_PLACE_TCL = $(TCC_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(TCC_ROOT)/flow/macros.tcl

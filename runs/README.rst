@@ -113,3 +113,15 @@ the first column. Figures are at SS unless a row says otherwise.
 the run ``place-a82``. ``final.png`` is drawn the same way by ``make route``
 from the final DEF of ``route-5``. ``signoff.csv`` is written by sign-off's
 ``--record`` run of ``route-5`` (its second start).
+   * - `synth-2 <2026-12-23-synth-2.rst>`_
+     - 2026-12-23
+     - 3d8e1f5
+     - Four-lane synthesis: 66,583 cells, 22,174 registers, 13,908 um2 with
+       the macros. The lane array shrank by 2,210 cells; 66,583 is the
+       corrected planned size, 33% over 50,000.
+   * - place-4l
+     - 2026-12-23
+     - a7eb3ed with the outline of ``a`` = 81.6 um
+     - First four-lane placement on a 244.8 by 163.2 um box: 13,371 um2 of
+       cells and 2,809 um2 of macros, 54.0% over the L, setup WNS -9.5 ps,
+       TNS -15.0 ps. Fixed ``a`` = 81.6 um.
