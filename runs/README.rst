@@ -107,12 +107,6 @@ the first column. Figures are at SS unless a row says otherwise.
        first start was stopped by the out-of-memory killer. SIGNOFF OPEN,
        26 pass, only sdc open. Setup +2.9 ps, hold +5.4 ps at FF, own
        clock skew 59.5 ps, IR 1.40%, 90,055 cells.
-
-``place.png`` is generated: ``make place`` draws it from the placed DEF with
-``flow/picture.tcl`` into ``build/flow/place.png``, and the copy here is from
-the run ``place-a82``. ``final.png`` is drawn the same way by ``make route``
-from the final DEF of ``route-5``. ``signoff.csv`` is written by sign-off's
-``--record`` run of ``route-5`` (its second start).
    * - `synth-2 <2026-12-23-synth-2.rst>`_
      - 2026-12-23
      - 3d8e1f5
@@ -125,3 +119,9 @@ from the final DEF of ``route-5``. ``signoff.csv`` is written by sign-off's
      - First four-lane placement on a 244.8 by 163.2 um box: 13,371 um2 of
        cells and 2,809 um2 of macros, 54.0% over the L, setup WNS -9.5 ps,
        TNS -15.0 ps. Fixed ``a`` = 81.6 um.
+
+``place.png`` is generated: ``make place`` draws it from the placed DEF with
+``flow/picture.tcl`` into ``build/flow/place.png``, and the copy here is from
+the run ``place-a82``. ``final.png`` is drawn the same way by ``make route``
+from the final DEF of ``route-5``. ``signoff.csv`` is written by sign-off's
+``--record`` run of ``route-5`` (its second start).
