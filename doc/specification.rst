@@ -620,6 +620,16 @@ South edge                  ``clus_`` pins under the output buffer, ``ring_`` pi
                             scan pins along the west column
 ==========================  ===========================================================
 
+The table above is the plan. The placer puts the cluster table, the
+arbiter and the emit beside the record and accumulator stores at the west
+end of the SE quarter, and the sharing units in the east half of the west
+column. The accumulator's read-modify-write ties the store, the arbiter and
+the live table into one loop of one cycle, while the sharing units reach
+them over narrow ports. Holding the sharing units in the SE quarter more
+than doubled the wire length after placement (1,245,597 against 491,420 um)
+and missed setup by 598.5 ps against 9.5 ps, so the design keeps the
+placer's arrangement (run place-regions).
+
 Each bank pair faces inward across a channel (A mirrored, B not). Macros stay
 5 um clear of the notch and of the die edge. The NE quarter holds no cell,
 wire or supply strap.

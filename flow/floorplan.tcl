@@ -39,3 +39,8 @@ foreach layer [$tech getLayers] {
         create_obstruction -region [list $notch_x $notch_y $die_width $die_height] -layer [$layer getName]
     }
 }
+
+# trial placements of the planned regions
+if {[info exists ::env(TCC_PLAN_REGIONS)] && $::env(TCC_PLAN_REGIONS) ne ""} {
+    source [file dirname [info script]]/plan_regions.tcl
+}
