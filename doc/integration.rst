@@ -10,9 +10,9 @@ Outline and pins
 ----------------
 
 The block is an L inside a box ``3a`` wide and ``2a`` high, with the
-north-east quarter cut away for the link deserializer. Until RTL freeze
-``a`` is 82 um, so the box is 246 by 164 um and the notch runs from
-(123, 82) um to the north-east corner. The notch holds no cell, wire or
+north-east quarter cut away for the link deserializer. The four-lane
+design fixes ``a`` at 81.6 um, so the box is 244.8 by 163.2 um (39,951
+um2) and the notch runs from (122.4, 81.6) um to the north-east corner. The notch holds no cell, wire or
 strap of the block, and is free on every layer for the chip.
 
 The LEF abstract (``tcc.lef``) describes the L in the usual way for a

@@ -81,9 +81,10 @@ Requests that meet
 ==========================================  =====================================================================
 Case                                        Outcome
 ==========================================  =====================================================================
-Two lanes write one bank word               Both halves are written in one cycle under the write mask. Lanes
-                                            never write the same half, so no order is needed.
-Several shared cells of one group           Records are appended in lane order, one a cycle, at consecutive
+Both cells of one bank word                 A lane computes the word's two cells in the two cycles of its group,
+                                            and the word is written once, both halves together, when the group
+                                            leaves the lane array.
+Several shared cells of one group           Records are appended in position order, one a cycle, at consecutive
                                             record numbers. The 129th and later cells of a region stay wholly
                                             with their own label.
 Both sharing units update one maximum       The updates are applied one a cycle in the order they are queued.

@@ -59,7 +59,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # The flow drops SDC_FILE after the floorplan, and the tree's hook reads the
 # constraints again under a name of our own.
 export TCC_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 5
+# Hold is repaired before detailed routing with the FF corner loaded, above
+# the ECO's 12 ps, so that the routed ECO has few endpoints left. With 5 ps
+# here, 2,091 endpoints came out of the detailed route under 12 ps (run
+# route-5).
+export HOLD_SLACK_MARGIN = 15
 
 # routing: signals on M2 to M7, M8 and M9 carry supply only
 export MIN_ROUTING_LAYER = M2

@@ -194,6 +194,13 @@ source $::env(TCC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Hold on placement estimates reads several ps worse than on global-route
+# wires, and the flow's margin of 15 ps took 16,183 buffers here and
+# overflowed global routing at the inner corner. The tree's repair keeps
+# 5 ps, and the repair after global routing takes hold to the full margin.
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) 5
 repair_timing_helper
+set ::env(HOLD_SLACK_MARGIN) $hold_margin
 detailed_placement
 check_placement

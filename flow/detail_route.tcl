@@ -1,6 +1,7 @@
 # Detailed routing of the globally routed design in OpenROAD, from the DEF
 # and the route guides. Run by openroad with ROUTE_DEF, ROUTE_GUIDES,
-# ROUTE_OUT (the routed DEF), ROUTE_REPORT (markers left) and NUM_CORES in
+# ROUTE_OUT (the routed DEF), ROUTE_DB (the same as a database, with the
+# guides, for the hold ECO), ROUTE_REPORT (markers left) and NUM_CORES in
 # the environment.
 
 set platform $::env(FLOW_HOME)/platforms/asap7/lef
@@ -21,4 +22,5 @@ if {![design_is_routed]} {
 }
 check_antennas
 write_def $::env(ROUTE_OUT)
+write_db $::env(ROUTE_DB)
 puts "detail_route: finished"

@@ -1,18 +1,10 @@
 # Hold ECO on the routed design, before the fillers: a delay buffer in front
-# of each endpoint whose hold slack at FF, on the extracted wires, is under
-# the margin; the cut nets get new guides from incremental global routing,
-# and the detailed router then lays every net again from the guides. Run by
-# openroad with ECO_DEF (routed DEF), ECO_GUIDES (its route guides),
-# ECO_LIBS_SS and ECO_LIBS_FF (each corner's libraries, with the register
-# file's one view), ECO_SDC, ECO_OUT (routed DEF written), ECO_REPORT,
-# ECO_MARKERS and NUM_CORES in the environment.
-#
-# Routing only the cut nets and keeping every other wire failed twice on
-# this design's DEF: with the guides of every net read, the detailed
-# router's first round counted 2.8 million violations and then crashed;
-# with guides on the cut nets alone, it reported pins not reached 15,068
-# times and crashed again. So every wire goes, and the
-# router starts from the guides, as the first detailed route did.
+# of each endpoint that the selection found under the margin at FF, new
+# guides for the cut nets by incremental global routing, and the detailed
+# router on the nets that changed. Every other wire stays. Run by openroad
+# with ECO_ODB (routed database), ECO_DEF (its DEF), ECO_LIBS_SS, ECO_LIBS_FF,
+# ECO_SDC, ECO_SPEF and ECO_ENDPOINTS (from the selection), ECO_OUT (routed
+# DEF written), ECO_REPORT, ECO_MARKERS and NUM_CORES in the environment.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -27,35 +19,41 @@ foreach corner {SS FF} {
     }
 }
 
-read_def $::env(ECO_DEF)
-read_guides $::env(ECO_GUIDES)
+read_db $::env(ECO_ODB)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
+foreach corner {SS FF} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
 set_thread_count $::env(NUM_CORES)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-# Hold at FF read about 2 ps better here than in sign-off's extraction, and
-# a block's hold reads a few ps worse in the chip's flat timing than alone.
-# With a margin of 8 ps, endpoints that the ECO left alone came out of the
-# new route at +1.3 ps in sign-off, 6.7 ps under their 8 ps (run route-3),
-# so the ECO takes every endpoint under 12 ps.
-set margin 12.0
+set margin $::env(ECO_MARGIN)
 set buffer_cell BUFx2_ASAP7_75t_R
 # A buffer costs a D input about this much setup at SS; an endpoint with
 # less setup slack than this gets no buffer and stays a listed miss.
 set setup_reserve 30.0
 set report [open $::env(ECO_REPORT) w]
-set spef [file rootname $::env(ECO_OUT)].spef
 
-proc extract {} {
-    global platform spef
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $spef
-    foreach corner {SS FF} {
-        read_spef -corner $corner $spef
-    }
+set endpoints {}
+set list [open $::env(ECO_ENDPOINTS)]
+while {[gets $list line] >= 0} {
+    lappend endpoints $line
+}
+close $list
+puts $report [format "endpoints under %.1f ps of hold at FF: %d" $margin [llength $endpoints]]
+# The flow's own repair before routing aims above this margin, so only a few
+# hundred endpoints should be left; many more mean that repair fell short.
+if {[llength $endpoints] > 1500} {
+    error "eco: [llength $endpoints] hold endpoints under the margin, too many for an ECO; the flow's repair must take them"
+}
+if {![llength $endpoints]} {
+    close $report
+    file copy -force $::env(ECO_DEF) $::env(ECO_OUT)
+    puts "eco: finished"
+    exit
 }
 
 proc slack_at {pin delay corner} {
@@ -64,30 +62,6 @@ proc slack_at {pin delay corner} {
         return 1e30
     }
     get_property [lindex $paths 0] slack
-}
-
-define_process_corner -ext_model_index 0 X
-extract
-
-# endpoints under the margin at FF, worst first
-set endpoints {}
-foreach path [find_timing_paths -path_delay min -corner FF -group_path_count 10000 \
-        -endpoint_path_count 1 -slack_max $margin] {
-    lappend endpoints [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
-}
-puts $report [format "endpoints under %.1f ps of hold at FF: %d" $margin [llength $endpoints]]
-# Route-3's routed layout had 2,335 endpoints under 12 ps, most of them scan
-# inputs; many more would mean the flow's own repair fell short.
-if {[llength $endpoints] > 4000} {
-    error "eco: [llength $endpoints] hold endpoints under the margin, too many for an ECO; the flow's repair must take them"
-}
-if {![llength $endpoints]} {
-    # The routed DEF goes on as it is; one written from this session, after
-    # extraction, would lose the router's patches (see below).
-    close $report
-    file copy -force $::env(ECO_DEF) $::env(ECO_OUT)
-    puts "eco: finished"
-    exit
 }
 
 # Cells in place now stay where they are; only the new buffers move.
@@ -103,21 +77,20 @@ set touched [dict create]
 set count 0
 set skipped 0
 foreach entry $endpoints {
-    lassign $entry name before
-    set pin [get_pins $name]
-    set setup [slack_at $pin max SS]
+    lassign $entry name before setup
     if {$setup < $setup_reserve} {
         puts $report [format "%-60s %7.1f ps, no buffer: setup slack at SS %.1f ps" $name $before $setup]
         incr skipped
         continue
     }
+    set pin [get_pins $name]
     set slack $before
     set added 0
     while {$slack < $margin && $added < 4} {
         set iterm [sta::sta_to_db_pin $pin]
         set net [$iterm getNet]
         set box [$iterm getBBox]
-        dict set touched $net 1
+        dict set touched [$net getName] 1
         insert_buffer -buffer_cell $buffer_cell -load_pins $pin \
             -location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]] \
             -buffer_name eco_hold_buf_ -net_name eco_hold_net_
@@ -127,7 +100,7 @@ foreach entry $endpoints {
         if {$new_net eq $net} {
             error "eco: no buffer was inserted in front of $name"
         }
-        dict set touched $new_net 1
+        dict set touched [$new_net getName] 1
         incr added
         incr count
         set slack [slack_at $pin min FF]
@@ -150,37 +123,133 @@ foreach inst [$block getInsts] {
 }
 check_placement
 
-# The cut nets get new guides; then every wire goes.
+# The cut nets lose their wires and get new guides; every other net keeps
+# its wires for the router.
+proc cut_wires {names} {
+    set block [ord::get_db_block]
+    set cut 0
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cut
+        }
+    }
+    return $cut
+}
+set cut [cut_wires [dict keys $touched]]
 global_route -end_incremental
-dict for {net _} $touched {
-    if {![llength [$net getGuides]]} {
-        error "eco: net [$net getName] has no route guide"
+foreach name [dict keys $touched] {
+    if {![llength [[$block findNet $name] getGuides]]} {
+        error "eco: net $name has no route guide"
     }
 }
-set wires 0
-foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr wires
+puts $report "nets touched: [dict size $touched], wires cut: $cut"
+
+# A new buffer near a cell can leave one of the cell's pins without an
+# access point while the wires around it stay (DRT-1231 in run eco-1, on a
+# scan enable pin near the buffer in front of the same flip-flop's D input,
+# with its own net's wire taken off). The nets of every cell within 2 um and
+# one row of a new buffer therefore lose their wires too; they keep their
+# guides.
+set reach [expr {2 * $dbu}]
+set rows [dict create]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set row_height [[lindex [$block getRows] 0] getBBox]
+set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+proc nets_near {box} {
+    global rows reach row_height
+    set names {}
+    foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
+        if {![dict exists $rows $y]} {
+            continue
+        }
+        foreach entry [dict get $rows $y] {
+            lassign $entry x0 x1 other
+            if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach} {
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                        lappend names [$net getName]
+                    }
+                }
+            }
+        }
+    }
+    return $names
+}
+set nearby [dict create]
+foreach inst [$block getInsts] {
+    if {[string match eco_hold_buf_* [$inst getName]]} {
+        foreach name [nets_near [$inst getBBox]] {
+            dict set nearby $name 1
+        }
     }
 }
-puts $report "nets cut: [dict size $touched], wires taken off for the new route: $wires"
+set cut_near [cut_wires [dict keys $nearby]]
+puts $report "nets of cells near the new buffers: [dict size $nearby], wires cut: $cut_near"
 flush $report
-detailed_route -output_drc $::env(ECO_MARKERS) -droute_end_iter 64 -verbose 1
+
+# Should the router still stop on such a pin, the nets near that pin lose
+# their wires and the route starts again. After two such stops every wire
+# goes and the router lays the design again from the guides, as the first
+# detailed route did.
+set tries 0
+while {1} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $::env(ECO_MARKERS) -droute_end_iter 64 -verbose 1} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    incr tries
+    set stuck {}
+    foreach {- inst term} [regexp -all -inline {Pin (\S+)/([^/\s]+) does not have access point} $text] {
+        set found [$block findInst $inst]
+        if {$found ne "NULL"} {
+            lappend stuck "$inst/$term"
+            cut_wires [nets_near [$found getBBox]]
+        }
+    }
+    if {$tries > 3 || ![llength $stuck]} {
+        error "eco: detailed route failed: $message"
+    }
+    if {$tries >= 3} {
+        set wires 0
+        foreach net [$block getNets] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                incr wires
+            }
+        }
+        puts $report "route stopped on pins without access: $stuck; every wire is taken off ($wires) and the design routed again from the guides"
+    } else {
+        puts $report "route stopped on pins without access: $stuck; the nets near them lose their wires"
+    }
+    flush $report
+}
+puts $report "detailed route tries: [expr {$tries + 1}]"
+
 if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
 }
 check_antennas
 
-# The DEF is written before the wires are extracted again: extraction
-# re-encodes every wire as ordered paths and drops the router's patches
-# (204,809 rectangles fell to 265 on route-2's DEF), and a DEF written after
-# it failed sign-off's routing and DRC checks on minimum area and via
-# enclosure.
+# The DEF is written before the wires are extracted again, because
+# extraction drops the router's patches.
 write_def $::env(ECO_OUT)
 
 # slack after the route, on extracted wires
-extract
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef [file rootname $::env(ECO_OUT)].spef
+write_spef $spef
+foreach corner {SS FF} {
+    read_spef -corner $corner $spef
+}
 set worst 1e30
 foreach entry $endpoints {
     set worst [expr {min($worst, [slack_at [get_pins [lindex $entry 0]] min FF])}]
@@ -188,8 +257,11 @@ foreach entry $endpoints {
 puts $report [format "worst hold slack of these endpoints after the route: %.1f ps" $worst]
 foreach corner {SS FF} {
     foreach {check delay} {setup max hold min} {
-        set paths [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1]
-        puts $report [format "%s %s WNS after the route: %.1f ps" $corner $check [get_property [lindex $paths 0] slack]]
+        set slack 1e30
+        foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
+            set slack [expr {min($slack, [get_property $path slack])}]
+        }
+        puts $report [format "%s %s WNS after the route: %.1f ps" $corner $check $slack]
     }
 }
 close $report

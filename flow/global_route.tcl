@@ -1,8 +1,11 @@
 # The platform holds back a quarter of the tracks on every layer. Global
-# routing overflowed only at the inner corner of the L, where the cluster
-# table feeds both sharing units, while the die used a quarter of its tracks,
-# so the reserve is cut for routing. A tenth was enough until the M7 supply
-# straps came in, which left one M2 edge beside bank A1 over by one track,
-# so it is now a twentieth. Placement keeps the platform's value.
+# routing overflowed only at the inner corner of the L, where the wires
+# between the west column and the SE quarter turn, while the die used a
+# quarter of its tracks, so the reserve was cut to a tenth and then a
+# twentieth. At a = 81.6 um, and with hold repaired to 15 ps before detailed
+# routing, single edges just west of the notch's corner still came out a
+# track over on M2, M4, M5 or M7 while those layers used 14 to 31% of their
+# tracks, so routing keeps every track there. Placement keeps the platform's
+# value.
 
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.05
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0
