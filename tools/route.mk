@@ -3,8 +3,8 @@
 # judge a layout. tools.mk includes this file at its end.
 
 CTS_HOOKS := flow/cts_detach.tcl flow/cts_repair.tcl
-ROUTE_SCRIPTS := $(CTS_HOOKS) flow/global_route.tcl flow/detail_route.tcl flow/eco.tcl flow/routed_db.tcl flow/report_final.tcl \
-	flow/clock_report.tcl flow/views.tcl
+ROUTE_SCRIPTS := $(CTS_HOOKS) flow/global_route.tcl flow/detail_route.tcl flow/eco_select.tcl flow/eco.tcl flow/routed_db.tcl flow/report_final.tcl \
+	flow/clock_report.tcl flow/views.tcl flow/final_timing.tcl
 
 # No stage up to placement reads these, so they stay out of its stamps.
 FLOW_HOOKS := $(filter-out $(ROUTE_SCRIPTS),$(FLOW_HOOKS))
@@ -14,7 +14,13 @@ FLOW_HOOKS := $(filter-out $(ROUTE_SCRIPTS),$(FLOW_HOOKS))
 ROUTE_ORFS := $(ORFS) -o $(CURDIR)/$(PLACED).odb
 FINAL := $(RESULTS)/6_final
 
-.PHONY: cts global-route detailed-route eco final route check-clocks views check-abstract signoff-timing
+# the final layout's wires as OpenROAD extracts them, and the slack read on them
+FINAL_RCX := $(RESULTS)/6_final_rcx.spef
+TIMING_DIR := $(REPORTS)/final_timing
+TIMING_LIBS_SS := $(TCC_LIBS)
+TIMING_LIBS_FF := $(subst _SS_,_FF_,$(TCC_LIBS))
+
+.PHONY: cts global-route detailed-route eco final route check-clocks views check-abstract signoff-timing final-timing
 
 # clock tree, with the resizing and detailed placement before it
 cts: $(RESULTS)/4_cts.odb
@@ -54,7 +60,7 @@ $(RESULTS)/5_2_route.def: $(FLOW_DIR)/droute.sha256 $(RESULTS)/5_1_grt.def
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_* \
 		$(LOGS)/5_2_* $(LOGS)/5_3_* $(LOGS)/6_* $(REPORTS)/5_route_drc* $(REPORTS)/6_*
 	ROUTE_DEF=$(RESULTS)/5_1_grt.def ROUTE_GUIDES=$(RESULTS)/route.guide ROUTE_OUT=$@.new \
-	ROUTE_REPORT=$(REPORTS)/5_route_drc.rpt \
+	ROUTE_DB=$(RESULTS)/5_2_route_drt.odb ROUTE_REPORT=$(REPORTS)/5_route_drc.rpt \
 		$(OPENROAD) -no_splash -exit flow/detail_route.tcl > $(LOGS)/5_2_route.log 2>&1 || { tail $(LOGS)/5_2_route.log; exit 1; }
 	tools/flow_check.sh $(LOGS)/5_2_route.log
 	@grep -q '^detail_route: finished' $(LOGS)/5_2_route.log || { echo "detailed route did not finish"; exit 1; }
@@ -72,28 +78,45 @@ $(RESULTS)/5_route.odb: $(FLOW_DIR)/fill.sha256
 	tools/flow_check.sh $(LOGS)/5_2_route_db.log $(LOGS)/5_3_*.log || { rm -f $@; exit 1; }
 	@echo "detailed route: $$(grep -c '^violation type' $(REPORTS)/5_route_drc.rpt) markers left, listed in $(REPORTS)/5_route_drc.rpt"
 
-# Hold ECO on the routed design (flow/eco.tcl, in OpenROAD, whose router
-# laid the wires): a buffer in front of each endpoint within a margin
-# of hold at FF on extracted wires, then the detailed route again from the
-# guides, with new guides for the nets it cuts.
-# laypnr's own routed-timing repair left router markers (run route-1).
+# Hold ECO on the routed design (flow/eco_select.tcl and flow/eco.tcl, in
+# OpenROAD, whose router laid the wires). The selection extracts the wires
+# and lists the endpoints under the margin of hold at FF; the ECO puts a
+# buffer in front of each and routes only the nets it cut, keeping every
+# other wire. laypnr's own routed-timing repair left router markers (run
+# route-1).
 eco: $(RESULTS)/5_2_eco.def
 
-$(FLOW_DIR)/eco.sha256: STAMP_INPUTS = $(RESULTS)/5_2_route.def $(RESULTS)/route.guide flow/eco.tcl $(CONSTRAINTS)
+# Hold at FF reads about 2 ps better in OpenROAD's extraction than in
+# sign-off's, and a block's hold reads a few ps worse in the chip's flat
+# timing than alone, so the ECO takes every endpoint under 12 ps.
+ECO_HOLD_MARGIN := 12
+
+ECO_ENV = ECO_ODB=$(RESULTS)/5_2_route_drt.odb ECO_LIBS_SS='$(TCC_LIBS)' ECO_LIBS_FF='$(subst _SS_,_FF_,$(TCC_LIBS))' \
+	ECO_SDC=constraints/tcc_flow.sdc ECO_SPEF=$(RESULTS)/5_2_eco_select.spef \
+	ECO_ENDPOINTS=$(REPORTS)/5_2_eco_endpoints.txt ECO_MARGIN=$(ECO_HOLD_MARGIN)
+
+$(FLOW_DIR)/eco.sha256: STAMP_INPUTS = $(RESULTS)/5_2_route.def flow/config.mk flow/eco_select.tcl flow/eco.tcl $(CONSTRAINTS)
 $(FLOW_DIR)/eco.sha256: $(RESULTS)/5_2_route.def
 
 $(RESULTS)/5_2_eco.def: $(FLOW_DIR)/eco.sha256
-	rm -f $(RESULTS)/5_2_eco.* $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_* \
-		$(LOGS)/5_2_eco.log $(LOGS)/5_2_route_db.log $(LOGS)/5_3_* $(LOGS)/6_* $(REPORTS)/5_2_eco* $(REPORTS)/6_*
-	ECO_DEF=$(RESULTS)/5_2_route.def ECO_GUIDES=$(RESULTS)/route.guide ECO_LIBS_SS='$(TCC_LIBS)' ECO_LIBS_FF='$(subst _SS_,_FF_,$(TCC_LIBS))' \
-	ECO_SDC=constraints/tcc_flow.sdc ECO_OUT=$(RESULTS)/5_2_eco.new.def \
+	rm -f $(RESULTS)/5_2_eco* $(RESULTS)/5_2_route.odb $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_* \
+		$(LOGS)/5_2_eco* $(LOGS)/5_2_route_db.log $(LOGS)/5_3_* $(LOGS)/6_* $(REPORTS)/5_2_eco* $(REPORTS)/6_*
+	$(ECO_ENV) $(OPENROAD) -no_splash -exit flow/eco_select.tcl > $(LOGS)/5_2_eco_select.log 2>&1 || { tail $(LOGS)/5_2_eco_select.log; exit 1; }
+	tools/flow_check.sh $(LOGS)/5_2_eco_select.log
+	@grep -q '^eco_select: finished' $(LOGS)/5_2_eco_select.log || { echo "eco selection did not finish"; exit 1; }
+	@grep '^eco_select:' $(LOGS)/5_2_eco_select.log
+	$(ECO_ENV) ECO_DEF=$(RESULTS)/5_2_route.def ECO_OUT=$(RESULTS)/5_2_eco.new.def \
 	ECO_REPORT=$(REPORTS)/5_2_eco.txt ECO_MARKERS=$(REPORTS)/5_2_eco_drc.rpt \
 		$(OPENROAD) -no_splash -exit flow/eco.tcl > $(LOGS)/5_2_eco.log 2>&1 || { tail $(LOGS)/5_2_eco.log; exit 1; }
-	tools/flow_check.sh $(LOGS)/5_2_eco.log
+	@# A pin without an access point stops the router, and the ECO routes
+	@# again once that net has lost its wire too; the report names the nets.
+	@! grep -q 'DRT-1231' $(LOGS)/5_2_eco.log || grep -q '^route stopped on pins' $(REPORTS)/5_2_eco.txt
+	grep -v '^\[ERROR DRT-1231\]' $(LOGS)/5_2_eco.log > $(LOGS)/5_2_eco_checked.log
+	tools/flow_check.sh $(LOGS)/5_2_eco_checked.log
 	@grep -q '^eco: finished' $(LOGS)/5_2_eco.log || { echo "eco did not finish"; exit 1; }
 	@! grep -q '^violation type' $(REPORTS)/5_2_eco_drc.rpt 2>/dev/null || \
 		{ echo "eco: router markers left, listed in $(REPORTS)/5_2_eco_drc.rpt"; exit 1; }
-	@cat $(REPORTS)/5_2_eco.txt
+	@grep -v ' ps, [0-9] buffer' $(REPORTS)/5_2_eco.txt
 	mv $(RESULTS)/5_2_eco.new.def $@
 
 # final report with extraction and drop analysis, DEF, netlist and GDS
@@ -123,13 +146,13 @@ $(FLOW_DIR)/final.png: $(FINAL).def flow/picture.tcl
 		$(OPENROAD) -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/final_picture.log 2>&1 || { tail $(FLOW_DIR)/final_picture.log; exit 1; }
 	@test -s $@
 
-route: $(FINAL).def $(FINAL).gds $(FLOW_DIR)/final.png
+route: $(FINAL).def $(FINAL).gds $(FLOW_DIR)/final.png final-timing
 
 # Clock insertion delay and skew over every register and register-file clock
 # pin, and the buffers in front of the register files, at SS and FF
-check-clocks: $(FINAL).def
+check-clocks: $(FINAL).def $(TIMING_DIR)/func_SS.txt
 	@status=0; for corner in SS FF; do \
-		CHECK_DEF=$(FINAL).def CHECK_SPEF=$(FINAL).spef CHECK_SDC=constraints/tcc_func.sdc \
+		CHECK_DEF=$(FINAL).def CHECK_SPEF=$(FINAL_RCX) CHECK_SDC=constraints/tcc_func.sdc \
 		CHECK_CORNER=$$corner CHECK_CONFIG=flow/config.mk CHECK_REPORT=$(REPORTS)/clocks_$$corner.txt \
 			$(OPENROAD) -no_splash -exit flow/clock_report.tcl > $(FLOW_DIR)/check_clocks_$$corner.log 2>&1 || status=1; \
 		grep -q '^clock_report: 0 failures' $(FLOW_DIR)/check_clocks_$$corner.log || status=1; \
@@ -186,9 +209,32 @@ $(VIEWS)/tcc.gds: $(FINAL).gds
 signoff-timing: $(FINAL).def $(FINAL).gds
 	$(SIGNOFF) run $(CONFIG) --only slack,electrical,clocks --out $(BUILD)/so_slack
 
+# The flow's own slack of the final layout, mode by mode and corner by
+# corner, on wires that OpenROAD extracts with the platform's rules as
+# sign-off does. laypnr's own extraction in the final report read setup at
+# SS 19.7 ps worse than sign-off on the same layout (run route-5).
+
+$(TIMING_DIR)/%.txt: $(FINAL).def flow/final_timing.tcl $(CONSTRAINTS)
+	mkdir -p $(@D)
+	$(if $(filter func_SS,$*),rm -f $(FINAL_RCX))
+	FINAL_DEF=$(FINAL).def FINAL_SPEF=$(FINAL_RCX) TIMING_LIBS='$(TIMING_LIBS_$(lastword $(subst _, ,$*)))' \
+	TIMING_SDC=constraints/tcc_$(firstword $(subst _, ,$*)).sdc TIMING_MODE=$(firstword $(subst _, ,$*)) \
+	TIMING_CORNER=$(lastword $(subst _, ,$*)) TIMING_REPORT=$@.new \
+		$(OPENROAD) -no_splash -exit flow/final_timing.tcl > $(@D)/$*.log 2>&1 || { tail $(@D)/$*.log; exit 1; }
+	tools/flow_check.sh $(@D)/$*.log
+	@grep -q '^final_timing: .* finished' $(@D)/$*.log || { echo "final timing $* did not finish"; exit 1; }
+	mv $@.new $@
+
+# func at SS extracts the wires; the other five read its file.
+$(FINAL_RCX): $(TIMING_DIR)/func_SS.txt
+$(foreach run,ring_SS shift_SS func_FF ring_FF shift_FF,$(TIMING_DIR)/$(run).txt): $(TIMING_DIR)/func_SS.txt
+
+final-timing: $(foreach mode,func ring shift,$(foreach corner,SS FF,$(TIMING_DIR)/$(mode)_$(corner).txt))
+	@cat $^
+
 # SLVT share and stall slack of the routed design
-check-final: $(FINAL).def
-	@CHECK_DEF=$(FINAL).def CHECK_SPEF=$(FINAL).spef CHECK_SDC=constraints/tcc_func.sdc \
+check-final: $(FINAL).def $(TIMING_DIR)/func_SS.txt
+	@CHECK_DEF=$(FINAL).def CHECK_SPEF=$(FINAL_RCX) CHECK_SDC=constraints/tcc_func.sdc \
 		CHECK_REPORT=$(REPORTS)/check_final.txt \
 		$(OPENROAD) -no_splash -exit flow/check_final.tcl > $(FLOW_DIR)/check_final.log 2>&1; status=$$?; \
 		cat $(REPORTS)/check_final.txt 2>/dev/null || status=1; \
