@@ -57,16 +57,18 @@ if {$tcc_mode eq "shift"} {
     set_output_delay {*}$ring_outside -max 5000 $ring_outputs
     set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
-    # The tester holds the scan ports still outside shift, so they get a zero
-    # budget against their chain's clock. That times the chain heads and tails
-    # against the full period here, which is tighter than shift's.
-    set_input_delay {*}$core_outside -max 0 $scan_core_inputs
+    # The tester holds the scan ports still outside shift, so they get almost
+    # no budget against their chain's clock. That times the chain heads and
+    # tails against the full period here, which is tighter than shift's.
+    # Sign-off reads a -max of exactly 0 as no budget written at all, so the
+    # outside takes 1 ps.
+    set_input_delay {*}$core_outside -max 1 $scan_core_inputs
     set_input_delay {*}$core_outside -min 0 $scan_core_inputs
-    set_output_delay {*}$core_outside -max 0 $scan_core_outputs
+    set_output_delay {*}$core_outside -max 1 $scan_core_outputs
     set_output_delay {*}$core_outside -min 0 $scan_core_outputs
-    set_input_delay {*}$ring_outside -max 0 $scan_ring_inputs
+    set_input_delay {*}$ring_outside -max 1 $scan_ring_inputs
     set_input_delay {*}$ring_outside -min 0 $scan_ring_inputs
-    set_output_delay {*}$ring_outside -max 0 $scan_ring_outputs
+    set_output_delay {*}$ring_outside -max 1 $scan_ring_outputs
     set_output_delay {*}$ring_outside -min 0 $scan_ring_outputs
 }
 
