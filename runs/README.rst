@@ -119,6 +119,27 @@ the first column. Figures are at SS unless a row says otherwise.
      - First four-lane placement on a 244.8 by 163.2 um box: 13,371 um2 of
        cells and 2,809 um2 of macros, 54.0% over the L, setup WNS -9.5 ps,
        TNS -15.0 ps. Fixed ``a`` = 81.6 um.
+   * - `place-regions <2026-12-23-place-regions.rst>`_
+     - 2026-12-23
+     - c4cbd25
+     - Four-lane placements with the planned unit regions against the
+       placer's own arrangement: the regions doubled the wire length
+       (1,245,597 against 491,420 um) and missed setup by 419 to 599 ps.
+       The placer's arrangement is kept.
+   * - `clock-grt <2026-12-24-clock-grt.rst>`_
+     - 2026-12-24
+     - c4cbd25 and trials beside it
+     - The clock spread on global-route wires (47.8 ps over ``core_clk``)
+       and four tries to bring it under 30 ps; the best, the tool's tree
+       repair on global-route wires, reached 33.7 ps and broke hold in the
+       flow. Not adopted.
+   * - `eco-1 <2026-12-24-eco-1.rst>`_
+     - 2026-12-24
+     - ac274f2 (layout), 35fd103 (ECO)
+     - The hold ECO that keeps the other wires, on route-5's design: the
+       router stopped on a pin without an access point until the nets near
+       every new buffer lost their wires too. Stopped by hand in the
+       second routing iteration.
 
 ``place.png`` is generated: ``make place`` draws it from the placed DEF with
 ``flow/picture.tcl`` into ``build/flow/place.png``, and the copy here is from
