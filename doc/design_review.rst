@@ -83,8 +83,9 @@ First review
      - medium
      - Sweep 7 budgeted at 512 cycles and the emit at 150, total 2,421.
      - Bench ``workload`` includes the stripe region and 128 records in 16
-       groups, and prints ``FIGURE region_cycles``. State: passes, with
-       ``region_cycles`` 2,286 against 2,700.
+       groups, and prints ``FIGURE region_cycles``. State: passes at four
+       lanes, with ``region_cycles`` 3,052 against 5,400 (2,286 against
+       2,700 at eight lanes).
    * - R9
      - Macro inputs each need hold repair at the fast corner.
      - medium
@@ -96,6 +97,8 @@ First review
        hold ECO, at 16 inputs. 445 in ``route-3`` (six from the ECO); 439 in ``route-2``, where each
        register file first had a clock buffer beside its nearest ungated
        leaf, against 1,515 in ``route-1``. No hold miss at a macro input.
+       These are eight-lane runs; the four-lane layout has not yet been
+       routed to the end.
    * - R10
      - A ring reset looked like an update, and a core reset's thresholds
        depended on the history of updates.
