@@ -40,6 +40,15 @@ foreach layer [$tech getLayers] {
     }
 }
 
+# The wires between the west column and the SE quarter turn just south-west
+# of the notch's corner, and there global routing came out a track over on
+# several layers once hold was repaired to 15 ps before routing. Cells keep
+# to half density in the 10 um square there, which ends 1 um short of the
+# notch so that the rows' end caps stay outside it (runs release-1 and
+# route-corner).
+create_blockage -region [list [expr {$notch_x - 11}] [expr {$notch_y - 11}] \
+    [expr {$notch_x - 1}] [expr {$notch_y - 1}]] -max_density 50
+
 # trial placements of the planned regions
 if {[info exists ::env(TCC_PLAN_REGIONS)] && $::env(TCC_PLAN_REGIONS) ne ""} {
     source [file dirname [info script]]/plan_regions.tcl

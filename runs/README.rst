@@ -140,6 +140,19 @@ the first column. Figures are at SS unless a row says otherwise.
        router stopped on a pin without an access point until the nets near
        every new buffer lost their wires too. Stopped by hand in the
        second routing iteration.
+   * - `release-1 <2026-12-24-release-1.rst>`_
+     - 2026-12-24
+     - cf0deb8
+     - First four-lane ``make signoff`` from a fresh clone: global route
+       with no overflow, 18,018 hold buffers before routing; the detailed
+       route held at 28 violations from its 33rd iteration and was stopped
+       after 2 hours 51 minutes. No sign-off of the four-lane layout.
+   * - `route-corner <2026-12-24-route-corner.rst>`_
+     - 2026-12-24
+     - 3d33ec4 with the two changes of the next commit
+     - A twentieth of M2 and M3 kept back and the inner corner at half
+       density: the detailed route came down to 2 violations by its 16th
+       iteration (release-1: 178). Adopted; stopped with the session.
 
 ``place.png`` is generated: ``make place`` draws it from the placed DEF with
 ``flow/picture.tcl`` into ``build/flow/place.png``, and the copy here is from

@@ -4,68 +4,85 @@ The TCC is one engine of the trigger processor's topological cell clusterer.
 It takes a region of 32 by 32 calorimeter cells over a 128-bit stream, finds
 the local maxima, grows a cluster around each one, shares the cells that lie
 between two clusters, and sends one 64-bit word per cluster and a trailer.
-It runs at 1.125 GHz (889 ps) on ASAP7, with eight neighbourhood lanes and
-ten 128 x 64 register files, in an L-shaped outline whose north-east quarter
+It runs at 1.125 GHz (889 ps) on ASAP7, with four neighbourhood lanes that
+take each group of eight cells in two cycles and ten 128 x 64 register files, in an L-shaped outline whose north-east quarter
 is left to the link deserializer. Thresholds arrive over a slow
 configuration ring (`ring_clk`, 10 ns).
 
 ![Routed layout](runs/final.png)
 
-The picture is the routed design (run `route-5`): the eight bank macros at
-the north and south edges of the west column, the record and accumulator
-stores at the west end of the south-east quarter, the supply straps, and
-the cut-away notch. `runs/place.png` shows the placement alone.
+The picture is the last routed design, run `route-5`, which still had eight
+lanes: the eight bank macros at the north and south edges of the west
+column, the record and accumulator stores at the west end of the
+south-east quarter, the supply straps, and the cut-away notch.
+`runs/place_units.png` shows the four-lane placement with each cell
+coloured by its unit (run `place-regions`).
 
 ## Targets and results
 
+The design now has four lanes. Its layout has been placed and globally
+routed but not yet routed in detail to the end, so the figures of the
+routed layout below are still those of the eight-lane design (`route-5`),
+marked as such.
+
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Region interval at 8 lanes | at most 2,700 cycles | 2,286 cycles | `route-5`, a2edee7 |
-| Setup at SS, 889 ps, every mode | no miss | WNS +2.9 ps, TNS 0 | `route-5`, a2edee7 |
-| Hold at SS, TT and FF | no miss | +19.7, +16.0, +5.4 ps, TNS 0 | `route-5`, a2edee7 |
-| Placed setup at SS (trial netlist) | within about -45 ps | WNS -7.9 ps, TNS -11.0 ps | `place-a82`, f4d127b |
-| Cells | about 50,000 (estimate), at most 100,000 | 68,745 synthesized, 90,055 placed with buffers | `route-5`, a2edee7 |
-| Outline | box 3:2, NE quarter cut | 246 by 164 um, 40,344 um2 | `route-5`, a2edee7 |
-| Utilisation over the L | 54% | 54.5% after placement | `place-a82`, f4d127b |
-| SLVT share of cells | at most 35% | 7.3% | `route-5`, a2edee7 |
-| Static IR drop at SS | at most 3% | 1.28% VDD, 1.40% VSS | `route-5`, a2edee7 |
-| DRC, LVS, routing | clean | pass, pass, 0 router markers | `route-5`, a2edee7 |
-| Clock skew, own check over all sinks | 30 ps (the tree's bound) | **59.5 ps** at SS, 41.0 ps at FF | `route-5`, a2edee7 |
-| Power at SS, workload | none set | 102.2 mW, 91.8 mW of it in the register files | `route-5`, a2edee7 |
-| Line and branch coverage | at least 90% | 99.4% and 97.5% | `route-5`, a2edee7 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `route-5`, a2edee7 |
-| Sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 26 checks pass, sdc open on the listed scan-port budgets | `route-5`, a2edee7 |
+| Region interval at 4 lanes | at most 5,400 cycles (2,700 at 8 lanes) | 3,052 cycles | bench `workload` in CI, cf0deb8 |
+| Cells | planned size 66,583 (corrected), at most 100,000 | 66,583 synthesized | `synth-2`, 3d8e1f5 |
+| Outline | box 3:2, NE quarter cut, at most 40,344 um2 | 244.8 by 163.2 um, 39,951 um2 | `place-4l`, c4cbd25 |
+| Utilisation over the L | 54% | 54.0% after placement | `place-4l`, c4cbd25 |
+| Placed setup at SS | within about -45 ps | WNS -9.5 ps, TNS -15.0 ps | `place-4l`, c4cbd25 |
+| Global route | no overflow | 0, 20.6% of the tracks | `route-corner` |
+| Detailed route | no marker | 2 violations left when stopped | `route-corner` |
+| Line and branch coverage | at least 90% | 99.4% and 97.7% | CI, cf0deb8 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 (one more proved equivalent) | CI, cf0deb8 |
+| Setup at SS, 889 ps, every mode | no miss | eight lanes: WNS +2.9 ps, TNS 0 | `route-5`, a2edee7 |
+| Hold at SS, TT and FF | no miss | eight lanes: +19.7, +16.0, +5.4 ps | `route-5`, a2edee7 |
+| SLVT share of cells | at most 35% | eight lanes: 7.3% | `route-5`, a2edee7 |
+| Static IR drop at SS | at most 3% | eight lanes: 1.28% VDD, 1.40% VSS | `route-5`, a2edee7 |
+| DRC, LVS, routing | clean | eight lanes: pass, pass, 0 router markers | `route-5`, a2edee7 |
+| Clock skew, own check over all sinks | 30 ps (the tree's bound) | **47.8 ps** on global-route wires; eight lanes routed: 59.5 ps | `clock-grt`; `route-5` |
+| Power at SS, workload | none set | eight lanes: 102.2 mW, 91.8 mW in the register files | `route-5`, a2edee7 |
+| Sign-off | SIGNOFF PASS | **not run on the four-lane layout**; eight lanes: SIGNOFF OPEN | `route-5`, a2edee7 |
 
 Every run is listed in [runs/README.rst](runs/README.rst), with a record of
 each one that decided something.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen at commit 11a38ce.
-`make signoff` builds the block from the RTL to a routed, filled GDS with
-a hold ECO on the routed design, runs our own checks and then the whole
-sign-off. Its last run (`route-5`, one uninterrupted run from an empty
-build) passed all 26 checks that ran, among
-them slack in every mode and corner, equivalence, crossings, gate-level
-simulation, routing, DRC, LVS, IR drop, clocks and electrical rules, and
-left `sdc` open. What is open is listed in `signoff/pending` with its
-figure:
+The block is **not signed off**. The RTL is frozen again at commit
+3d8e1f5, the four-lane lane array; the lane count follows the sizing rule
+of the plan (see the specification, Names and parameters). The four-lane
+bench, the model, the review rows of the four-lane schedule, equivalence of
+the placed netlist and the early sign-off checks pass (CI).
 
-* the limits give the scan ports a budget in shift mode only, so the zero
-  budgets that the SDC gives them in func and ring fail sign-off's sdc
-  items (a gap in the limits, not in the design);
-* our own clock check reads 59.5 ps of skew over all sinks against the
-  tree's 30 ps bound; the latest sinks are the accumulator's gated
-  subtrees, whose wires come out longer in routing than on the placement
-  estimate that the tree is balanced on.
+`make signoff` builds the block from the RTL to a routed, filled GDS with a
+hold ECO on the routed design, runs our own checks and then the whole
+sign-off. Its first four-lane run (`release-1`) did not finish: with no
+global-routing reserve on any layer and about 18,000 hold buffers from the
+15 ps hold margin before routing, the detailed route held at 28
+violations from its 33rd iteration and was stopped after 2 hours 51
+minutes (see `runs/2026-12-24-release-1.rst`). The flow now keeps a
+twentieth of M2 and M3 and holds the inner corner to half density; with
+that, a trial route came down to 2 violations by its 16th iteration (run
+`route-corner`), but no run has yet gone on to the ECO and sign-off.
 
-Known weaknesses: setup at SS is met by only 2.9 ps, on the
-accumulator's read of its emitted entry; hold at FF is met by 5.4 ps,
-about the few ps by which a chip's flat timing may read hold inside the
-block worse than the block alone (the hold ECO aims at 12 ps, and the
-worst endpoint after it is one that it did not take, since it routes
-every net again); the cell count is
-37% over the plan's estimate of 50,000 (see `runs/2026-12-23-synth-1.rst`).
+Open, with its figure in `signoff/pending` or above:
+
+* detailed routing of the four-lane layout, and with it every figure of
+  the routed layout and the sign-off verdict;
+* our own clock check: 47.8 ps over all sinks on global-route wires
+  against the tree's 30 ps bound (run `clock-grt`), 59.5 ps on the routed
+  eight-lane layout.
+
+Known weaknesses: the cell count is 33% over the plan's estimate of 50,000,
+because only the lane slices shrink with the lane count
+(`runs/2026-12-23-synth-2.rst`); the stall never rises in the second half
+of a group at the ports, so that case is reached only by the bench
+script's forced-stall run (see `tb/README.rst`); mutants 94, 99 and 105
+survive, with the reasoning in `tb/README.rst`; the new hold ECO, which
+keeps the wires of the nets it does not touch, has not yet finished a
+route (run `eco-1`).
 
 The TCC is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -96,13 +113,15 @@ RTL, and runs sign-off's early checks on the placed DEF.
 Other targets: `make synth`, `make floorplan`, `make place`, `make route`
 (clock trees, routing, the hold ECO, fill and GDS), `make views` (LEF, Liberty, SDC, SPEF
 and netlist for hand-off, the LEF cut to the L and held to it by
-`make check-abstract`), `make check-clocks`, `make check-final`, and
+`make check-abstract`), `make final-timing` (the slack of every mode at SS
+and FF on OpenROAD's extraction), `make check-clocks`, `make check-final`, and
 `make signoff`, which rebuilds everything, runs our own checks and then
 the whole sign-off. On this machine (15 cores, 47 GB), on six threads,
-one uninterrupted `make signoff` from an empty build took 125.5 minutes,
-with 19.6 GB in its largest process (run `route-5`): synthesis to global
-route 2 minutes, detailed routing 47, the hold ECO 50 (it routes the whole
-design again), the final report and GDS 3, our own checks 8 and the whole
+one uninterrupted `make signoff` of the eight-lane design from an empty
+build took 125.5 minutes, with 19.6 GB in its largest process (run
+`route-5`): synthesis to global
+route 2 minutes, detailed routing 47, the hold ECO 50 (it then routed the
+whole design again; it now keeps the wires of the nets it does not touch), the final report and GDS 3, our own checks 8 and the whole
 sign-off 16.5. Another flow run shared the machine for most of it; run
 `route-4` took 127 minutes the same way. Two such runs side by side need
 more memory than the machine has once one reaches sign-off: the
