@@ -31,7 +31,7 @@ marked as such.
 | Cells | planned size 66,583 (corrected), at most 100,000 | 66,583 synthesized | `synth-2`, 3d8e1f5 |
 | Outline | box 3:2, NE quarter cut, at most 40,344 um2 | 244.8 by 163.2 um, 39,951 um2 | `place-4l`, c4cbd25 |
 | Utilisation over the L | 54% | 54.0% after placement | `place-4l`, c4cbd25 |
-| Placed setup at SS | within about -45 ps | WNS -9.5 ps, TNS -15.0 ps | `place-4l`, c4cbd25 |
+| Placed setup at SS | within about -45 ps | WNS -9.5 ps, TNS -15.0 ps; with the inner corner at half density **-133.1 ps** before repair, +10.6 ps after the global route's | `place-4l`, c4cbd25; `route-corner` |
 | Global route | no overflow | 0, 20.6% of the tracks | `route-corner` |
 | Detailed route | no marker | 2 violations left when stopped | `route-corner` |
 | Line and branch coverage | at least 90% | 99.4% and 97.7% | CI, cf0deb8 |
