@@ -3,8 +3,10 @@
 # guides for the cut nets by incremental global routing, and the detailed
 # router on the nets that changed. Every other wire stays. Run by openroad
 # with ECO_ODB (routed database), ECO_DEF (its DEF), ECO_LIBS_SS, ECO_LIBS_FF,
-# ECO_SDC, ECO_SPEF and ECO_ENDPOINTS (from the selection), ECO_OUT (routed
-# DEF written), ECO_REPORT, ECO_MARKERS and NUM_CORES in the environment.
+# ECO_SDC, ECO_SPEF and ECO_ENDPOINTS (from the selection), ECO_ROUTE_MARKERS
+# (the first detailed route's markers), ECO_OUT (routed DEF written),
+# ECO_REPORT, ECO_MARKERS and NUM_CORES in the environment. Markers that the
+# first detailed route left are mended here too.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -49,7 +51,47 @@ puts $report [format "endpoints under %.1f ps of hold at FF: %d" $margin [llengt
 if {[llength $endpoints] > 1500} {
     error "eco: [llength $endpoints] hold endpoints under the margin, too many for an ECO; the flow's repair must take them"
 }
-if {![llength $endpoints]} {
+
+# Markers that the first detailed route left (its report, ECO_ROUTE_MARKERS).
+# Each names its nets as "net:NAME" on a srcs line and its area on a bbox
+# line in microns; a marker without both stops the ECO.
+proc read_markers {path} {
+    set markers {}
+    set file [open $path]
+    set type ""
+    set nets {}
+    while {[gets $file line] >= 0} {
+        if {[regexp {^violation type:\s*(.*)$} $line - found]} {
+            if {$type ne ""} {
+                error "eco: marker '$type' in $path has no bbox line"
+            }
+            set type $found
+            set nets {}
+        } elseif {[regexp {^\s*srcs:(.*)$} $line - sources]} {
+            foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+                lappend nets $name
+            }
+        } elseif {[regexp {^\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
+                $line - x0 y0 x1 y1 layer]} {
+            if {$type eq ""} {
+                error "eco: bbox line without a marker in $path: $line"
+            }
+            lappend markers [list $type $layer $x0 $y0 $x1 $y1 $nets]
+            set type ""
+        } elseif {$type eq "" && [string trim $line] ne ""} {
+            error "eco: line not understood in $path: $line"
+        }
+    }
+    close $file
+    if {$type ne ""} {
+        error "eco: marker '$type' in $path has no bbox line"
+    }
+    return $markers
+}
+set markers [read_markers $::env(ECO_ROUTE_MARKERS)]
+puts $report "markers left by the detailed route: [llength $markers]"
+
+if {![llength $endpoints] && ![llength $markers]} {
     close $report
     file copy -force $::env(ECO_DEF) $::env(ECO_OUT)
     puts "eco: finished"
@@ -161,15 +203,23 @@ foreach inst [$block getInsts] {
 set row_height [[lindex [$block getRows] 0] getBBox]
 set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
 proc nets_near {box} {
+    global row_height
+    set area [odb::Rect]
+    $area init [$box xMin] [$box yMin] [$box xMax] [expr {[$box yMin] + $row_height}]
+    return [nets_in $area]
+}
+# nets of the cells whose row lies within one row of the area and that come
+# within 2 um of it sideways
+proc nets_in {area} {
     global rows reach row_height
     set names {}
-    foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
-        if {![dict exists $rows $y]} {
+    dict for {y entries} $rows {
+        if {$y < [$area yMin] - $row_height || $y > [$area yMax]} {
             continue
         }
-        foreach entry [dict get $rows $y] {
+        foreach entry $entries {
             lassign $entry x0 x1 other
-            if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach} {
+            if {$x1 >= [$area xMin] - $reach && $x0 <= [$area xMax] + $reach} {
                 foreach iterm [$other getITerms] {
                     set net [$iterm getNet]
                     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -191,6 +241,27 @@ foreach inst [$block getInsts] {
 }
 set cut_near [cut_wires [dict keys $nearby]]
 puts $report "nets of cells near the new buffers: [dict size $nearby], wires cut: $cut_near"
+
+# The router's markers are mended the same way: the nets that a marker
+# names and the nets of the cells within 2 um and one row of it lose their
+# wires and are routed again from their guides.
+set at_markers [dict create]
+foreach marker $markers {
+    lassign $marker type layer x0 y0 x1 y1 nets
+    foreach name $nets {
+        dict set at_markers $name 1
+    }
+    set area [odb::Rect]
+    $area init [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    set near [nets_in $area]
+    foreach name $near {
+        dict set at_markers $name 1
+    }
+    puts $report [format "marker %s on %s at (%.3f, %.3f): nets %s, %d nets near it" $type $layer $x0 $y0 \
+        [join $nets " "] [llength $near]]
+}
+set cut_markers [cut_wires [dict keys $at_markers]]
+puts $report "nets at the markers: [dict size $at_markers], wires cut: $cut_markers"
 flush $report
 
 # Should the router still stop on such a pin, the nets near that pin lose
