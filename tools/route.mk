@@ -76,13 +76,15 @@ $(RESULTS)/5_route.odb: $(FLOW_DIR)/fill.sha256
 	$(ROUTE_ORFS) -o $(CURDIR)/$(RESULTS)/5_1_grt.odb -o $(CURDIR)/$(RESULTS)/5_2_route.odb \
 		$(CURDIR)/$@ $(CURDIR)/$(RESULTS)/5_route.sdc
 	tools/flow_check.sh $(LOGS)/5_2_route_db.log $(LOGS)/5_3_*.log || { rm -f $@; exit 1; }
-	@echo "detailed route: $$(grep -c '^violation type' $(REPORTS)/5_route_drc.rpt) markers left, listed in $(REPORTS)/5_route_drc.rpt"
+	@echo "detailed route: $$(grep -c '^violation type' $(REPORTS)/5_route_drc.rpt) markers left for the ECO, listed in $(REPORTS)/5_route_drc.rpt;" \
+		"after the ECO: $$(cat $(REPORTS)/5_2_eco_drc.rpt 2>/dev/null | grep -c '^violation type')"
 
 # Hold ECO on the routed design (flow/eco_select.tcl and flow/eco.tcl, in
 # OpenROAD, whose router laid the wires). The selection extracts the wires
 # and lists the endpoints under the margin of hold at FF; the ECO puts a
 # buffer in front of each and routes only the nets it cut, keeping every
-# other wire. laypnr's own routed-timing repair left router markers (run
+# other wire. Markers that the detailed route left are mended in the same
+# route: the nets at each lose their wires. laypnr's own routed-timing repair left router markers (run
 # route-1).
 eco: $(RESULTS)/5_2_eco.def
 
@@ -93,9 +95,9 @@ ECO_HOLD_MARGIN := 12
 
 ECO_ENV = ECO_ODB=$(RESULTS)/5_2_route_drt.odb ECO_LIBS_SS='$(TCC_LIBS)' ECO_LIBS_FF='$(subst _SS_,_FF_,$(TCC_LIBS))' \
 	ECO_SDC=constraints/tcc_flow.sdc ECO_SPEF=$(RESULTS)/5_2_eco_select.spef \
-	ECO_ENDPOINTS=$(REPORTS)/5_2_eco_endpoints.txt ECO_MARGIN=$(ECO_HOLD_MARGIN)
+	ECO_ENDPOINTS=$(REPORTS)/5_2_eco_endpoints.txt ECO_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_MARKERS=$(REPORTS)/5_route_drc.rpt
 
-$(FLOW_DIR)/eco.sha256: STAMP_INPUTS = $(RESULTS)/5_2_route.def flow/config.mk flow/eco_select.tcl flow/eco.tcl $(CONSTRAINTS)
+$(FLOW_DIR)/eco.sha256: STAMP_INPUTS = $(RESULTS)/5_2_route.def $(REPORTS)/5_route_drc.rpt flow/config.mk flow/eco_select.tcl flow/eco.tcl $(CONSTRAINTS)
 $(FLOW_DIR)/eco.sha256: $(RESULTS)/5_2_route.def
 
 $(RESULTS)/5_2_eco.def: $(FLOW_DIR)/eco.sha256
