@@ -69,6 +69,14 @@ export HOLD_SLACK_MARGIN = 15
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TCC_ROOT)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TCC_ROOT)/flow/global_route_post.tcl
+# The global-route hook sizes every clock-gate subtree and register-file
+# clock buffer whose sinks lie more than this many ps off the median arrival
+# of their clock (flow/clock_balance.tcl).
+export CLOCK_BALANCE_TOLERANCE = 5
+# After the balance, the flow's global route left one overflowing edge after
+# the platform's 30 rip-up rounds (run clock-balance); it gets up to 100.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 25 -verbose
 
 # final report
 export POST_FINAL_REPORT_TCL = $(TCC_ROOT)/flow/report_final.tcl

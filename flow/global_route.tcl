@@ -10,3 +10,13 @@
 
 set_global_routing_layer_adjustment M2-M3 0.05
 set_global_routing_layer_adjustment M4-M7 0
+
+# A first global route, on which the clock tree is balanced again
+# (flow/clock_balance.tcl); the flow's own global route and repairs follow
+# on the balanced tree.
+set_propagated_clock [all_clocks]
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/congestion_balance.rpt
+estimate_parasitics -global_routing
+source [file join [file dirname [info script]] clock_balance.tcl]
+detailed_placement
+check_placement
