@@ -3,7 +3,7 @@
 # judge a layout. tools.mk includes this file at its end.
 
 CTS_HOOKS := flow/cts_detach.tcl flow/cts_repair.tcl
-ROUTE_SCRIPTS := $(CTS_HOOKS) flow/global_route.tcl flow/detail_route.tcl flow/eco_select.tcl flow/eco.tcl flow/routed_db.tcl flow/report_final.tcl \
+ROUTE_SCRIPTS := $(CTS_HOOKS) flow/global_route.tcl flow/global_route_post.tcl flow/clock_balance.tcl flow/detail_route.tcl flow/eco_select.tcl flow/eco.tcl flow/routed_db.tcl flow/report_final.tcl \
 	flow/clock_report.tcl flow/views.tcl flow/final_timing.tcl
 
 # No stage up to placement reads these, so they stay out of its stamps.
@@ -34,19 +34,19 @@ $(RESULTS)/4_cts.odb: $(FLOW_DIR)/cts.sha256
 	$(ROUTE_ORFS) $(CURDIR)/$@ $(CURDIR)/$(RESULTS)/4_cts.sdc
 	tools/flow_check.sh $(LOGS)/3_4_*.log $(LOGS)/3_5_*.log $(LOGS)/4_*.log || { rm -f $@; exit 1; }
 
-# global route with its repairs, failed on any overflow
+# global route with its repairs, failed on any overflow beyond the tracks
+# that the layer adjustments hold back
 global-route: $(RESULTS)/5_1_grt.odb
 
-$(FLOW_DIR)/grt.sha256: STAMP_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/parasitics.tcl flow/global_route.tcl
+$(FLOW_DIR)/grt.sha256: STAMP_INPUTS = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/parasitics.tcl flow/global_route.tcl flow/global_route_post.tcl flow/clock_balance.tcl
 $(FLOW_DIR)/grt.sha256: $(RESULTS)/4_cts.odb
 
 $(RESULTS)/5_1_grt.odb: $(FLOW_DIR)/grt.sha256
 	rm -f $(RESULTS)/5_* $(RESULTS)/6_* $(LOGS)/5_* $(LOGS)/6_* $(REPORTS)/5_* $(REPORTS)/6_*
 	$(ROUTE_ORFS) -o $(CURDIR)/$(RESULTS)/4_cts.odb $(CURDIR)/$@
 	tools/flow_check.sh $(LOGS)/5_1_*.log || { rm -f $@; exit 1; }
-	@grep -A12 'GRT-0096' $(LOGS)/5_1_grt.log | grep '^Total' | tee $(REPORTS)/grt_overflow.txt
-	@test -s $(REPORTS)/grt_overflow.txt && ! grep -v ' 0$$' $(REPORTS)/grt_overflow.txt > /dev/null || \
-		{ echo "global route: overflow"; rm -f $@; exit 1; }
+	@awk -f tools/grt_overflow.awk $(LOGS)/5_1_grt.log > $(REPORTS)/grt_overflow.txt; status=$$?; \
+		cat $(REPORTS)/grt_overflow.txt; test $$status -eq 0 || { echo "global route: overflow"; rm -f $@; exit 1; }
 
 # Detailed route in OpenROAD, then fillers in the flow. laypnr's router left
 # shorts against the register files' supply pins, which extraction refuses,
