@@ -67,16 +67,18 @@ proc read_markers {path} {
             }
             set type $found
             set nets {}
+            set blocked 0
         } elseif {[regexp {^\s*srcs:(.*)$} $line - sources]} {
             foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
                 lappend nets $name
             }
+            set blocked [regexp {obstruction:} $sources]
         } elseif {[regexp {^\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
                 $line - x0 y0 x1 y1 layer]} {
             if {$type eq ""} {
                 error "eco: bbox line without a marker in $path: $line"
             }
-            lappend markers [list $type $layer $x0 $y0 $x1 $y1 $nets]
+            lappend markers [list $type $layer $x0 $y0 $x1 $y1 $nets $blocked]
             set type ""
         } elseif {$type eq "" && [string trim $line] ne ""} {
             error "eco: line not understood in $path: $line"
@@ -247,7 +249,7 @@ puts $report "nets of cells near the new buffers: [dict size $nearby], wires cut
 # wires and are routed again from their guides.
 set at_markers [dict create]
 foreach marker $markers {
-    lassign $marker type layer x0 y0 x1 y1 nets
+    lassign $marker type layer x0 y0 x1 y1 nets blocked
     foreach name $nets {
         dict set at_markers $name 1
     }
@@ -303,6 +305,71 @@ while {1} {
     flush $report
 }
 puts $report "detailed route tries: [expr {$tries + 1}]"
+
+# Markers left by this route get up to two more rounds. The nets at each
+# marker and near it lose their wires again. Where a marker lies against an
+# obstruction (the notch: in run pilot both markers left by the detailed
+# route were vias on the last track before the notch's west edge, whose
+# landing shapes came within 13 and 61 nm of it), a temporary obstruction
+# 0.1 um round the marker, on its layer and the routing layers above and
+# below, keeps the router off that spot; it is taken away after the route.
+set tech [ord::get_db_tech]
+proc routing_layer_at {tech level} {
+    foreach layer [$tech getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] == $level} {
+            return $layer
+        }
+    }
+    return NULL
+}
+for {set round 1} {$round <= 2} {incr round} {
+    if {![file exists $::env(ECO_MARKERS)]} {
+        error "eco: the router wrote no marker report"
+    }
+    set left [read_markers $::env(ECO_MARKERS)]
+    if {![llength $left]} {
+        break
+    }
+    set again [dict create]
+    set temporary {}
+    foreach marker $left {
+        lassign $marker type layer x0 y0 x1 y1 nets blocked
+        foreach name $nets {
+            dict set again $name 1
+        }
+        set area [odb::Rect]
+        $area init [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+        foreach name [nets_in $area] {
+            dict set again $name 1
+        }
+        set found [$tech findLayer $layer]
+        if {$blocked && $found ne "NULL" && [$found getType] eq "ROUTING"} {
+            set level [$found getRoutingLevel]
+            foreach step {-1 0 1} {
+                set each [routing_layer_at $tech [expr {$level + $step}]]
+                if {$each eq "NULL" || [$each getRoutingLevel] < 2} {
+                    continue
+                }
+                lappend temporary [odb::dbObstruction_create $block $each \
+                    [expr {round(($x0 - 0.1) * $dbu)}] [expr {round(($y0 - 0.1) * $dbu)}] \
+                    [expr {round(($x1 + 0.1) * $dbu)}] [expr {round(($y1 + 0.1) * $dbu)}]]
+            }
+        }
+        puts $report [format "round %d: marker %s on %s at (%.3f, %.3f), nets %s%s" $round $type $layer $x0 $y0 \
+            [join $nets " "] [expr {$blocked ? ", against an obstruction" : ""}]]
+    }
+    set cut_again [cut_wires [dict keys $again]]
+    puts $report "round $round: [llength $left] markers, nets at and near them: [dict size $again], wires cut: $cut_again, temporary obstructions: [llength $temporary]"
+    flush $report
+    detailed_route -output_drc $::env(ECO_MARKERS) -droute_end_iter 64 -verbose 1
+    foreach obstruction $temporary {
+        odb::dbObstruction_destroy $obstruction
+    }
+}
+if {![file exists $::env(ECO_MARKERS)]} {
+    error "eco: the router wrote no marker report"
+}
+puts $report "markers left after the ECO: [llength [read_markers $::env(ECO_MARKERS)]]"
 
 if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
