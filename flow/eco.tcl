@@ -94,6 +94,7 @@ set markers [read_markers $::env(ECO_ROUTE_MARKERS)]
 puts $report "markers left by the detailed route: [llength $markers]"
 
 if {![llength $endpoints] && ![llength $markers]} {
+    puts $report "markers left after the ECO: 0, of which against the notch's obstruction alone: 0"
     close $report
     file copy -force $::env(ECO_DEF) $::env(ECO_OUT)
     puts "eco: finished"
@@ -273,7 +274,7 @@ flush $report
 set tries 0
 while {1} {
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $::env(ECO_MARKERS) -droute_end_iter 64 -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $::env(ECO_MARKERS) -droute_end_iter 30 -verbose 1} message]
     set text [utl::teeStringEnd]
     if {!$failed} {
         break
@@ -306,32 +307,47 @@ while {1} {
 }
 puts $report "detailed route tries: [expr {$tries + 1}]"
 
-# Markers left by this route get up to two more rounds. The nets at each
-# marker and near it lose their wires again. Where a marker lies against an
-# obstruction (the notch: in run pilot both markers left by the detailed
-# route were vias on the last track before the notch's west edge, whose
-# landing shapes came within 13 and 61 nm of it), a temporary obstruction
-# 0.1 um round the marker, on its layer and the routing layers above and
-# below, keeps the router off that spot; it is taken away after the route.
-set tech [ord::get_db_tech]
-proc routing_layer_at {tech level} {
-    foreach layer [$tech getLayers] {
-        if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] == $level} {
-            return $layer
-        }
+# A marker against the notch's obstruction alone is a shape of ours that
+# comes nearer the notch's edge than the router's spacing to an obstruction:
+# in run pilot, via landings on the last M3 and M5 tracks before the west
+# edge, 13 and 61 nm from it. There is no metal in the notch, so the kit's
+# rules do not see them, and the router kept them through 60 iterations,
+# also with the nets routed again and a temporary obstruction round each
+# marker (run pilot, ECO trial). They are listed and left; the chip keeps
+# its own spacing to the L (integration notes). Any other marker gets up to
+# two more rounds, in which the nets at and near it lose their wires again,
+# and fails the ECO if it stays.
+set die [$block getDieArea]
+set notch_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set notch_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+proc at_notch {marker} {
+    global notch_x notch_y
+    lassign $marker type layer x0 y0 x1 y1 nets blocked
+    if {!$blocked || [llength $nets] > 1} {
+        return 0
     }
-    return NULL
+    set west [expr {abs($x1 - $notch_x) < 0.001 && $y1 >= $notch_y}]
+    set south [expr {abs($y1 - $notch_y) < 0.001 && $x1 >= $notch_x}]
+    expr {$west || $south}
 }
-for {set round 1} {$round <= 2} {incr round} {
+proc other_markers {} {
     if {![file exists $::env(ECO_MARKERS)]} {
         error "eco: the router wrote no marker report"
     }
-    set left [read_markers $::env(ECO_MARKERS)]
+    set other {}
+    foreach marker [read_markers $::env(ECO_MARKERS)] {
+        if {![at_notch $marker]} {
+            lappend other $marker
+        }
+    }
+    return $other
+}
+for {set round 1} {$round <= 2} {incr round} {
+    set left [other_markers]
     if {![llength $left]} {
         break
     }
     set again [dict create]
-    set temporary {}
     foreach marker $left {
         lassign $marker type layer x0 y0 x1 y1 nets blocked
         foreach name $nets {
@@ -342,34 +358,26 @@ for {set round 1} {$round <= 2} {incr round} {
         foreach name [nets_in $area] {
             dict set again $name 1
         }
-        set found [$tech findLayer $layer]
-        if {$blocked && $found ne "NULL" && [$found getType] eq "ROUTING"} {
-            set level [$found getRoutingLevel]
-            foreach step {-1 0 1} {
-                set each [routing_layer_at $tech [expr {$level + $step}]]
-                if {$each eq "NULL" || [$each getRoutingLevel] < 2} {
-                    continue
-                }
-                lappend temporary [odb::dbObstruction_create $block $each \
-                    [expr {round(($x0 - 0.1) * $dbu)}] [expr {round(($y0 - 0.1) * $dbu)}] \
-                    [expr {round(($x1 + 0.1) * $dbu)}] [expr {round(($y1 + 0.1) * $dbu)}]]
-            }
-        }
-        puts $report [format "round %d: marker %s on %s at (%.3f, %.3f), nets %s%s" $round $type $layer $x0 $y0 \
-            [join $nets " "] [expr {$blocked ? ", against an obstruction" : ""}]]
+        puts $report [format "round %d: marker %s on %s at (%.3f, %.3f), nets %s" $round $type $layer $x0 $y0 [join $nets " "]]
     }
     set cut_again [cut_wires [dict keys $again]]
-    puts $report "round $round: [llength $left] markers, nets at and near them: [dict size $again], wires cut: $cut_again, temporary obstructions: [llength $temporary]"
+    puts $report "round $round: [llength $left] markers, nets at and near them: [dict size $again], wires cut: $cut_again"
     flush $report
-    detailed_route -output_drc $::env(ECO_MARKERS) -droute_end_iter 64 -verbose 1
-    foreach obstruction $temporary {
-        odb::dbObstruction_destroy $obstruction
+    detailed_route -output_drc $::env(ECO_MARKERS) -droute_end_iter 30 -verbose 1
+}
+set all [read_markers $::env(ECO_MARKERS)]
+set notch 0
+foreach marker $all {
+    if {[at_notch $marker]} {
+        incr notch
+        lassign $marker type layer x0 y0 x1 y1 nets
+        puts $report [format "left against the notch's obstruction: %s on %s at (%.3f, %.3f), net %s" $type $layer $x0 $y0 $nets]
     }
 }
-if {![file exists $::env(ECO_MARKERS)]} {
-    error "eco: the router wrote no marker report"
+puts $report "markers left after the ECO: [llength $all], of which against the notch's obstruction alone: $notch"
+if {[llength $all] > $notch} {
+    error "eco: [expr {[llength $all] - $notch}] router markers left, listed in $::env(ECO_MARKERS)"
 }
-puts $report "markers left after the ECO: [llength [read_markers $::env(ECO_MARKERS)]]"
 
 if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
