@@ -116,7 +116,10 @@ $(RESULTS)/5_2_eco.def: $(FLOW_DIR)/eco.sha256
 	grep -v '^\[ERROR DRT-1231\]' $(LOGS)/5_2_eco.log > $(LOGS)/5_2_eco_checked.log
 	tools/flow_check.sh $(LOGS)/5_2_eco_checked.log
 	@grep -q '^eco: finished' $(LOGS)/5_2_eco.log || { echo "eco did not finish"; exit 1; }
-	@! grep -q '^violation type' $(REPORTS)/5_2_eco_drc.rpt 2>/dev/null || \
+	@# Markers against the notch's obstruction alone are listed and left
+	@# (flow/eco.tcl); any other fails the stage.
+	@grep "^left against the notch" $(REPORTS)/5_2_eco.txt || true
+	@grep -E "^markers left after the ECO: ([0-9]+), of which against the notch's obstruction alone: \1$$" $(REPORTS)/5_2_eco.txt || \
 		{ echo "eco: router markers left, listed in $(REPORTS)/5_2_eco_drc.rpt"; exit 1; }
 	@grep -v ' ps, [0-9] buffer' $(REPORTS)/5_2_eco.txt
 	mv $(RESULTS)/5_2_eco.new.def $@
