@@ -27,6 +27,15 @@ an ``OVERLAP`` layer (``TYPE OVERLAP``), which ASAP7's leaves commented out.
 Without it OpenROAD warns that the layer is undefined (ODB-0176) and reads
 the abstract without its outline, with every other obstruction kept.
 
+The block's wires may come nearer the notch's edges than a wire's spacing
+to a routing obstruction. The router's spacing markers against the notch's
+obstruction are left in the layout and listed by the ECO stage
+(``5_2_eco.txt``, lines "left against the notch's obstruction"): in run
+``pilot`` two via landings lay 13 and 61 nm inside the west edge. The kit's
+rules see no metal in the notch and pass them; shapes that the chip puts
+in the notch must keep the layer's spacing from the edge, or the chip
+leaves a channel there.
+
 ================================  ==========  ============================
 Pins                              Edge        Span (box coordinates)
 ================================  ==========  ============================

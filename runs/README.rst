@@ -153,6 +153,21 @@ the first column. Figures are at SS unless a row says otherwise.
      - A twentieth of M2 and M3 kept back and the inner corner at half
        density: the detailed route came down to 2 violations by its 16th
        iteration (release-1: 178). Adopted; stopped with the session.
+   * - `pilot <2026-12-24-pilot.rst>`_
+     - 2026-12-24
+     - 6e600a8
+     - ``make signoff`` from a clean clone: global route with no overflow,
+       detailed route in 83 minutes to 2 markers against the notch's
+       obstruction, 31 endpoints for the ECO, whose route kept the two
+       markers; stopped at the ECO after 2 h 19 min. No sign-off.
+   * - `clock-balance <2026-12-24-clock-balance.rst>`_
+     - 2026-12-24
+     - 6e600a8 (cause), 40e5fbc and 1608994 (fix)
+     - The late sinks are the accumulator's live and snapshot gates, whose
+       trunk nets carry up to 37% more capacitance on global-route wires.
+       Sizing each gate's subtree towards the median arrival, three times
+       in the global-route stage, took ``core_clk`` from 58.1 to 25.6 ps.
+       Adopted.
 
 ``place.png`` is generated: ``make place`` draws it from the placed DEF with
 ``flow/picture.tcl`` into ``build/flow/place.png``, and the copy here is from
