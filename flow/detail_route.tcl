@@ -15,7 +15,11 @@ read_guides $::env(ROUTE_GUIDES)
 
 set_thread_count $::env(NUM_CORES)
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route -output_drc $::env(ROUTE_REPORT) -droute_end_iter 64 -verbose 1
+# The route stops at its 25th iteration. In release-2 it was down to 3
+# markers by the 27th and kept them, while single stubborn-tile iterations
+# from the 43rd on took 20 minutes each; the ECO routes the nets at the
+# markers that are left again (flow/eco.tcl).
+detailed_route -output_drc $::env(ROUTE_REPORT) -droute_end_iter 25 -verbose 1
 
 if {![design_is_routed]} {
     error "the design has unrouted nets"
