@@ -20,10 +20,11 @@ coloured by its unit (run `place-regions`).
 
 ## Targets and results
 
-The design now has four lanes. Its layout has been placed and globally
-routed but not yet routed in detail to the end, so the figures of the
-routed layout below are still those of the eight-lane design (`route-5`),
-marked as such.
+The design now has four lanes. Its layout has been placed, globally routed
+with the clock balance and routed in detail with the hold ECO (run
+`pilot`, which stopped at the ECO), but no four-lane layout has yet reached
+the final stage and sign-off, so the figures of the routed layout below are
+still those of the eight-lane design (`route-5`), marked as such.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -32,8 +33,9 @@ marked as such.
 | Outline | box 3:2, NE quarter cut, at most 40,344 um2 | 244.8 by 163.2 um, 39,951 um2 | `place-4l`, c4cbd25 |
 | Utilisation over the L | 54% | 54.0% after placement | `place-4l`, c4cbd25 |
 | Placed setup at SS | within about -45 ps | WNS -9.5 ps, TNS -15.0 ps; with the inner corner at half density **-133.1 ps** before repair, +10.6 ps after the global route's | `place-4l`, c4cbd25; `route-corner` |
-| Global route | no overflow | 0, 20.6% of the tracks | `route-corner` |
-| Detailed route | no marker | 2 violations left when stopped | `route-corner` |
+| Global route | no overflow | 0 beyond the free tracks; one M2 edge at the inner corner one track over the adjusted capacity | `release-2`, 1608994 |
+| Detailed route and ECO | no marker | 2 markers against the notch's obstruction alone, left and listed (via landings 13 and 61 nm inside the west edge; no metal in the notch) | `pilot`, 6e600a8 |
+| Hold ECO | few endpoints, only touched nets routed | 31 endpoints under 12 ps at FF, 31 buffers, 1,280 nets routed again; hold at FF 11.6 ps after it | `pilot`, 6e600a8 |
 | Line and branch coverage | at least 90% | 99.4% and 97.7% | CI, cf0deb8 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 (one more proved equivalent) | CI, cf0deb8 |
 | Setup at SS, 889 ps, every mode | no miss | eight lanes: WNS +2.9 ps, TNS 0 | `route-5`, a2edee7 |
@@ -41,7 +43,7 @@ marked as such.
 | SLVT share of cells | at most 35% | eight lanes: 7.3% | `route-5`, a2edee7 |
 | Static IR drop at SS | at most 3% | eight lanes: 1.28% VDD, 1.40% VSS | `route-5`, a2edee7 |
 | DRC, LVS, routing | clean | eight lanes: pass, pass, 0 router markers | `route-5`, a2edee7 |
-| Clock skew, own check over all sinks | 30 ps (the tree's bound) | **47.8 ps** on global-route wires; eight lanes routed: 59.5 ps | `clock-grt`; `route-5` |
+| Clock skew, own check over all sinks | 30 ps (the tree's bound) | 25.6 ps on global-route wires after the clock balance (58.1 ps before); routed: not yet measured | `release-2`, 1608994 |
 | Power at SS, workload | none set | eight lanes: 102.2 mW, 91.8 mW in the register files | `route-5`, a2edee7 |
 | Sign-off | SIGNOFF PASS | **not run on the four-lane layout**; eight lanes: SIGNOFF OPEN | `route-5`, a2edee7 |
 
@@ -58,31 +60,36 @@ the placed netlist and the early sign-off checks pass (CI).
 
 `make signoff` builds the block from the RTL to a routed, filled GDS with a
 hold ECO on the routed design, runs our own checks and then the whole
-sign-off. Its first four-lane run (`release-1`) did not finish: with no
-global-routing reserve on any layer and about 18,000 hold buffers from the
-15 ps hold margin before routing, the detailed route held at 28
-violations from its 33rd iteration and was stopped after 2 hours 51
-minutes (see `runs/2026-12-24-release-1.rst`). The flow now keeps a
-twentieth of M2 and M3 and holds the inner corner to half density; with
-that, a trial route came down to 2 violations by its 16th iteration (run
-`route-corner`), but no run has yet gone on to the ECO and sign-off.
+sign-off. Its four-lane runs so far:
 
-Open, with its figure in `signoff/pending` or above:
+* `release-1` (cf0deb8): the detailed route held at 28 violations and was
+  stopped; the flow then kept a twentieth of M2 and M3 and held the inner
+  corner to half density (`route-corner`).
+* `pilot` (6e600a8): to global route in 3 minutes, detailed route in 83
+  minutes to 2 markers, and a hold ECO of only 31 endpoints, whose route
+  kept the same 2 markers: via landings just inside the notch's west edge,
+  against the notch's obstruction. The ECO now lists and leaves markers
+  against that obstruction alone and fails on any other (see the
+  integration notes); the stage failed then and the run stopped there.
+* `release-2` (1608994, then bb31a61): the clock tree is balanced on
+  global-route wires by sizing each clock gate's subtree (`clock-balance`),
+  which took the spread over `core_clk` from 58.1 to 25.6 ps. Its detailed
+  route held 3 markers from its 27th iteration while single iterations took
+  20 minutes, and was started again with a cap of 25 iterations.
 
-* detailed routing of the four-lane layout, and with it every figure of
-  the routed layout and the sign-off verdict;
-* our own clock check: 47.8 ps over all sinks on global-route wires
-  against the tree's 30 ps bound (run `clock-grt`), 59.5 ps on the routed
-  eight-lane layout.
+Open, with its figure in `signoff/pending` or above: the sign-off verdict
+and every figure of the routed four-lane layout; our own clock check on the
+routed layout.
 
 Known weaknesses: the cell count is 33% over the plan's estimate of 50,000,
 because only the lane slices shrink with the lane count
 (`runs/2026-12-23-synth-2.rst`); the stall never rises in the second half
 of a group at the ports, so that case is reached only by the bench
 script's forced-stall run (see `tb/README.rst`); mutants 94, 99 and 105
-survive, with the reasoning in `tb/README.rst`; the new hold ECO, which
-keeps the wires of the nets it does not touch, has not yet finished a
-route (run `eco-1`).
+survive, with the reasoning in `tb/README.rst`; the router leaves a few
+shapes nearer the notch's edge than its spacing to an obstruction, which
+the chip must allow for (integration notes); the clock balance adds about
+17 minutes to the global-route stage.
 
 The TCC is one flat level, so flat timing across a hierarchy does not apply.
 
