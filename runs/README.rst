@@ -168,6 +168,13 @@ the first column. Figures are at SS unless a row says otherwise.
        Sizing each gate's subtree towards the median arrival, three times
        in the global-route stage, took ``core_clk`` from 58.1 to 25.6 ps.
        Adopted.
+   * - `release-2 <2026-12-24-release-2.rst>`_
+     - 2026-12-24
+     - 1608994, then bb31a61
+     - ``make signoff`` from a clean clone with the clock balance (25.6 ps
+       over ``core_clk`` on global-route wires); its detailed route was
+       started again with a cap of 25 iterations after single iterations
+       took 20 minutes.
 
 ``place.png`` is generated: ``make place`` draws it from the placed DEF with
 ``flow/picture.tcl`` into ``build/flow/place.png``, and the copy here is from
