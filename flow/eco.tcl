@@ -389,6 +389,7 @@ check_antennas
 write_def $::env(ECO_OUT)
 
 # slack after the route, on extracted wires
+source [file join [file dirname [info script]] via_resistance.tcl]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 set spef [file rootname $::env(ECO_OUT)].spef

@@ -24,6 +24,8 @@ read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 set_thread_count $::env(NUM_CORES)
 
+source [file join [file dirname [info script]] via_resistance.tcl]
+
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(ECO_SPEF)

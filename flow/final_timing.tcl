@@ -16,6 +16,7 @@ foreach library $::env(TIMING_LIBS) {
 read_def $::env(FINAL_DEF)
 
 if {![file exists $::env(FINAL_SPEF)]} {
+    source [file join [file dirname [info script]] via_resistance.tcl]
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $::env(FINAL_SPEF).new
