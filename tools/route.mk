@@ -4,7 +4,7 @@
 
 CTS_HOOKS := flow/cts_detach.tcl flow/cts_repair.tcl
 ROUTE_SCRIPTS := $(CTS_HOOKS) flow/global_route.tcl flow/global_route_post.tcl flow/clock_balance.tcl flow/detail_route.tcl flow/eco_select.tcl flow/eco.tcl flow/routed_db.tcl flow/report_final.tcl \
-	flow/clock_report.tcl flow/views.tcl flow/final_timing.tcl
+	flow/clock_report.tcl flow/views.tcl flow/final_timing.tcl flow/via_resistance.tcl
 
 # No stage up to placement reads these, so they stay out of its stamps.
 FLOW_HOOKS := $(filter-out $(ROUTE_SCRIPTS),$(FLOW_HOOKS))
@@ -97,7 +97,7 @@ ECO_ENV = ECO_ODB=$(RESULTS)/5_2_route_drt.odb ECO_LIBS_SS='$(TCC_LIBS)' ECO_LIB
 	ECO_SDC=constraints/tcc_flow.sdc ECO_SPEF=$(RESULTS)/5_2_eco_select.spef \
 	ECO_ENDPOINTS=$(REPORTS)/5_2_eco_endpoints.txt ECO_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_MARKERS=$(REPORTS)/5_route_drc.rpt
 
-$(FLOW_DIR)/eco.sha256: STAMP_INPUTS = $(RESULTS)/5_2_route.def $(REPORTS)/5_route_drc.rpt flow/config.mk flow/eco_select.tcl flow/eco.tcl $(CONSTRAINTS)
+$(FLOW_DIR)/eco.sha256: STAMP_INPUTS = $(RESULTS)/5_2_route.def $(REPORTS)/5_route_drc.rpt flow/config.mk flow/eco_select.tcl flow/eco.tcl flow/via_resistance.tcl $(CONSTRAINTS)
 $(FLOW_DIR)/eco.sha256: $(RESULTS)/5_2_route.def
 
 $(RESULTS)/5_2_eco.def: $(FLOW_DIR)/eco.sha256
@@ -219,7 +219,7 @@ signoff-timing: $(FINAL).def $(FINAL).gds
 # sign-off does. laypnr's own extraction in the final report read setup at
 # SS 19.7 ps worse than sign-off on the same layout (run route-5).
 
-$(TIMING_DIR)/%.txt: $(FINAL).def flow/final_timing.tcl $(CONSTRAINTS)
+$(TIMING_DIR)/%.txt: $(FINAL).def flow/final_timing.tcl flow/via_resistance.tcl $(CONSTRAINTS)
 	mkdir -p $(@D)
 	$(if $(filter func_SS,$*),rm -f $(FINAL_RCX))
 	FINAL_DEF=$(FINAL).def FINAL_SPEF=$(FINAL_RCX) TIMING_LIBS='$(TIMING_LIBS_$(lastword $(subst _, ,$*)))' \
