@@ -148,8 +148,9 @@ the arrivals by leaf:
   468 ps; sizing the gate and its buffers moved the subtree only to 456.1
   to 477.7 ps;
 * the earliest sinks are the register files' clock pins (439.2 to 446.3
-  ps), each driven by a ``BUFx24``; no smaller size kept the slew at the
-  pin within the tree's largest, so none moved.
+  ps), each driven by a ``BUFx24``, and none moved: the balance tries the
+  four next smaller sizes and keeps one only if the slew at the sinks stays
+  within the largest before the balance, so none of the four passed that.
 
 What would close it is a change to the tree itself: the snapshot gate's
 late branch split or driven from nearer its leaves, and a delay cell in
