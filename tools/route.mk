@@ -88,16 +88,22 @@ $(RESULTS)/5_route.odb: $(FLOW_DIR)/fill.sha256
 # route-1).
 eco: $(RESULTS)/5_2_eco.def
 
-# Hold at FF reads about 2 ps better in OpenROAD's extraction than in
-# sign-off's, and a block's hold reads a few ps worse in the chip's flat
-# timing than alone, so the ECO takes every endpoint under 12 ps.
-ECO_HOLD_MARGIN := 12
+# With the via resistance in its extraction, the ECO reads slack as
+# sign-off does (run release-2: setup at SS +20.9 ps on both), and a
+# block's hold reads a few ps worse in the chip's flat timing than alone,
+# so the ECO takes every endpoint under 8 ps. At 12 ps it took 150
+# endpoints of release-2's routed design, cut the wires of 4,593 nets near
+# the new buffers, and its route held at about 1,950 violations from its
+# tenth iteration (trial eco-12, stopped).
+ECO_HOLD_MARGIN := 8
 
 ECO_ENV = ECO_ODB=$(RESULTS)/5_2_route_drt.odb ECO_LIBS_SS='$(TCC_LIBS)' ECO_LIBS_FF='$(subst _SS_,_FF_,$(TCC_LIBS))' \
 	ECO_SDC=constraints/tcc_flow.sdc ECO_SPEF=$(RESULTS)/5_2_eco_select.spef \
 	ECO_ENDPOINTS=$(REPORTS)/5_2_eco_endpoints.txt ECO_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_MARKERS=$(REPORTS)/5_route_drc.rpt
 
 $(FLOW_DIR)/eco.sha256: STAMP_INPUTS = $(RESULTS)/5_2_route.def $(REPORTS)/5_route_drc.rpt flow/config.mk flow/eco_select.tcl flow/eco.tcl flow/via_resistance.tcl $(CONSTRAINTS)
+# private: a stage before the ECO does not take the setting into its stamp
+$(FLOW_DIR)/eco.sha256: private STAMP_VALUES = margin $(ECO_HOLD_MARGIN)
 $(FLOW_DIR)/eco.sha256: $(RESULTS)/5_2_route.def
 
 $(RESULTS)/5_2_eco.def: $(FLOW_DIR)/eco.sha256

@@ -49,10 +49,10 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: synth floorplan place equivalence early check-floorplan FORCE
 
-# content stamps
+# content stamps: the inputs' contents and any settings named in STAMP_VALUES
 %.sha256: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(STAMP_INPUTS) > $@.new
+	@{ sha256sum $(STAMP_INPUTS) $(if $(STAMP_VALUES),&& echo 'values: $(STAMP_VALUES)'); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 
 # synthesis
