@@ -174,7 +174,29 @@ the first column. Figures are at SS unless a row says otherwise.
      - ``make signoff`` from a clean clone with the clock balance (25.6 ps
        over ``core_clk`` on global-route wires); its detailed route was
        started again with a cap of 25 iterations after single iterations
-       took 20 minutes.
+       took 20 minutes. SIGNOFF FAIL on hold at FF alone: -0.6 ps at two
+       endpoints, which the flow read at +11.3 ps, its extraction having no
+       via resistance. Own clock check 32.0 ps at SS on that extraction,
+       40.6 ps on sign-off's.
+   * - `clock-routed <2026-12-24-release-2.rst>`_
+     - 2026-12-24
+     - b6409ed, on release-2's layout
+     - The clock balance run on release-2's routed wires without routing
+       again: 40.6 to 38.5 ps. The late sinks lie inside one snapshot
+       gate's subtree and the early ones are the register files' pins,
+       which sizing cannot move. Not adopted.
+   * - `eco-12 <2026-12-24-release-4.rst>`_
+     - 2026-12-24
+     - 0a7e952, on release-2's routed design
+     - The ECO with via resistance at a 12 ps margin: 150 endpoints, 4,593
+       nets near the new buffers cut, route at about 1,950 violations
+       from its tenth iteration; stopped. The margin went to 8 ps.
+   * - `release-3 <2026-12-24-release-4.rst>`_
+     - 2026-12-24
+     - 0a7e952
+     - ``make signoff`` from a clean clone with the via resistance; its
+       global route equalled release-2's byte for byte. Stopped in its
+       detailed route when ``eco-12`` showed its ECO would not converge.
 
 ``place.png`` is generated: ``make place`` draws it from the placed DEF with
 ``flow/picture.tcl`` into ``build/flow/place.png``, and the copy here is from
