@@ -98,9 +98,9 @@ ring-to-core crossing and the reset pins are bounded with ``set_max_delay``
 and have no hold check. Those exceptions hold inside the block and need
 nothing at the chip level.
 
-The limits budget the scan ports in shift only. In func and ring the block's
-SDC gives them a zero outside budget, so the chip should tie ``scan_in`` low
-or hold it still outside test.
+The limits budget the scan ports in shift only and give them no outside
+budget in func and ring, where the block's SDC gives them 1 ps, so the chip
+should tie ``scan_in`` low or hold it still outside test.
 
 Test
 ----

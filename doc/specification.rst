@@ -534,8 +534,9 @@ shift    10 ns         10 ns       ``scan_en`` 1                                
 
 ``cell_tready`` has the cell stream's 490 ps as output delay and ``clus_ready``
 the cluster stream's 355 ps as input delay. In func and ring the scan ports
-are held still by the tester, and get a zero outside budget against their
-chain's clock, which the limits do not cover. Uncertainty is 27 ps for setup and
+are held still by the tester. The limits give them no outside budget there;
+the SDC gives them 1 ps against their chain's clock, since sign-off reads a
+written budget of exactly 0 as none. Uncertainty is 27 ps for setup and
 8 ps for hold in every mode, with 5% early and late derates on cells and nets
 and 10% on the stores, which have only a typical timing view. Setup closes at
 SS (0.63 V, 100 C), hold at SS and FF.
