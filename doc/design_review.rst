@@ -97,8 +97,9 @@ First review
        hold ECO, at 16 inputs. 445 in ``route-3`` (six from the ECO); 439 in ``route-2``, where each
        register file first had a clock buffer beside its nearest ungated
        leaf, against 1,515 in ``route-1``. No hold miss at a macro input.
-       These are eight-lane runs; the four-lane layout has not yet been
-       routed to the end.
+       These are eight-lane runs. At four lanes, ``release-2``: 333 buffers
+       for the 1,440 inputs (0.23 an input), and sign-off found no hold
+       miss at a macro input.
    * - R10
      - A ring reset looked like an update, and a core reset's thresholds
        depended on the history of updates.

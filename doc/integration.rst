@@ -115,22 +115,22 @@ The two reset synchronisers are not on a chain.
 Hand-off state
 --------------
 
-The block is routed, filled and merged to GDS with a hold ECO on the
-routed design (run ``route-5``), and ``make views`` writes its hand-off
-views into ``build/views``: the LEF abstract, Liberty at SS and FF (each
-written in a session of its own, from constraints without the input
-driving cells), the SDC, the SPEF and the netlist. The LEF abstract has the
-L outline with the notch free, and ``make views`` checks it
-(``make check-abstract``). It has so far been written and checked from the
-placed database only, and the routed block's views have not been written
-again since. Setup meets at SS with 2.9 ps to spare and hold at FF
-with 5.4 ps. The hold ECO aims at 12 ps at FF, so that a chip whose flat
-timing reads hold inside the block a few ps worse than the block alone
-keeps some margin; setup at SS has little room left, on the accumulator's
-read of its emit entry. The block is not signed
-off: sign-off leaves its sdc items open on the scan-port budgets, which
-the limits do not give in func and ring. The open items are listed in
-``signoff/pending`` and in the README's status.
+The four-lane block was last routed, filled and merged to GDS with a hold
+ECO in run ``release-2``, and ``make views`` writes hand-off views into
+``build/views``: the LEF abstract, Liberty at SS and FF (each written in a
+session of its own, from constraints without the input driving cells), the
+SDC, the SPEF and the netlist. The LEF abstract has the L outline with the
+notch free, and ``make views`` checks it (``make check-abstract``). It has
+so far been written and checked from the placed database only. On
+release-2's layout sign-off read setup at SS +20.9 ps and hold at FF
+-0.6 ps at two endpoints; the flow now reads the same slack as sign-off
+and its ECO takes every endpoint under 8 ps at FF, so that a chip whose
+flat timing reads hold inside the block a few ps worse than the block
+alone keeps some margin. The block is not signed off: no layout of the
+corrected flow has passed its ECO yet, since the ECO's route left a short
+on M3 at the inner corner of the L (run ``eco-8``). The open items are
+listed in ``signoff/pending`` and in the README's status.
 
-Power at SS over the workload is 102 mW, of which 92 mW are the register
-files' own figures, and the static drop at SS is 1.4% (run ``route-5``).
+Power at SS over the workload is 100.3 mW, of which 91.9 mW are the
+register files' own figures, and the static drop at SS is 1.02% (run
+``release-2``).

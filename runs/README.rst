@@ -197,9 +197,22 @@ the first column. Figures are at SS unless a row says otherwise.
      - ``make signoff`` from a clean clone with the via resistance; its
        global route equalled release-2's byte for byte. Stopped in its
        detailed route when ``eco-12`` showed its ECO would not converge.
+   * - `release-4 <2026-12-24-release-4.rst>`_
+     - 2026-12-24
+     - 33a692f
+     - ``make signoff`` from a clean clone with the ECO at 8 ps: netlist,
+       routed DEF and markers byte for byte those of release-2 after 80
+       minutes; stopped at the start of its ECO for the session's time.
+   * - `eco-8 <2026-12-24-release-4.rst>`_
+     - 2026-12-24
+     - 33a692f, on release-2's routed design
+     - The ECO at 8 ps: 23 endpoints, 23 buffers, 938 nets near them cut;
+       hold at FF +1.6 ps before it. Its route left one new M3 short at the
+       inner corner, which its extra rounds kept. No sign-off.
 
 ``place.png`` is generated: ``make place`` draws it from the placed DEF with
 ``flow/picture.tcl`` into ``build/flow/place.png``, and the copy here is from
 the run ``place-a82``. ``final.png`` is drawn the same way by ``make route``
-from the final DEF of ``route-5``. ``signoff.csv`` is written by sign-off's
-``--record`` run of ``route-5`` (its second start).
+from the final DEF of ``release-2``, the last four-lane layout to reach the
+final stage. ``signoff.csv`` is written by sign-off's ``--record`` run of
+``release-2``, whose verdict was SIGNOFF FAIL on hold at FF.

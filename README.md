@@ -11,41 +11,44 @@ configuration ring (`ring_clk`, 10 ns).
 
 ![Routed layout](runs/final.png)
 
-The picture is the last routed design, run `route-5`, which still had eight
-lanes: the eight bank macros at the north and south edges of the west
-column, the record and accumulator stores at the west end of the
-south-east quarter, the supply straps, and the cut-away notch.
-`runs/place_units.png` shows the four-lane placement with each cell
-coloured by its unit (run `place-regions`).
+The picture is the last four-lane layout to reach the final stage, run
+`release-2`: the eight bank macros at the north and south edges of the west
+column, the record and accumulator stores in the south-east quarter, the
+supply straps, and the cut-away notch. `runs/place_units.png` shows the
+four-lane placement with each cell coloured by its unit (run
+`place-regions`).
 
 ## Targets and results
 
-The design now has four lanes. Its layout has been placed, globally routed
-with the clock balance and routed in detail with the hold ECO (run
-`pilot`, which stopped at the ECO), but no four-lane layout has yet reached
-the final stage and sign-off, so the figures of the routed layout below are
-still those of the eight-lane design (`route-5`), marked as such.
+The routed figures are those of run `release-2` (commits 1608994, then
+bb31a61), the last four-lane layout that reached the final stage and
+sign-off. Its sign-off verdict was SIGNOFF FAIL on hold at FF alone. The
+flow has since been corrected (via resistance in its own extraction, an
+ECO margin of 8 ps), and run `release-4` of the corrected flow reproduced
+release-2's routed design byte for byte, but no layout of the corrected
+flow has yet passed its ECO (see Status).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Region interval at 4 lanes | at most 5,400 cycles (2,700 at 8 lanes) | 3,052 cycles | bench `workload` in CI, cf0deb8 |
-| Cells | planned size 66,583 (corrected), at most 100,000 | 66,583 synthesized | `synth-2`, 3d8e1f5 |
+| Region interval at 4 lanes | at most 5,400 cycles (2,700 at 8 lanes) | 3,052 cycles | bench `workload` in CI, cf0deb8; sign-off, `release-2` |
+| Cells | planned size 66,583 (corrected), at most 100,000 | 66,583 synthesized (sign-off counts 66,573) | `synth-2`, 3d8e1f5 |
 | Outline | box 3:2, NE quarter cut, at most 40,344 um2 | 244.8 by 163.2 um, 39,951 um2 | `place-4l`, c4cbd25 |
 | Utilisation over the L | 54% | 54.0% after placement | `place-4l`, c4cbd25 |
 | Placed setup at SS | within about -45 ps | WNS -9.5 ps, TNS -15.0 ps; with the inner corner at half density **-133.1 ps** before repair, +10.6 ps after the global route's | `place-4l`, c4cbd25; `route-corner` |
-| Global route | no overflow | 0 beyond the free tracks; one M2 edge at the inner corner one track over the adjusted capacity | `release-2`, 1608994 |
-| Detailed route and ECO | no marker | 2 markers against the notch's obstruction alone, left and listed (via landings 13 and 61 nm inside the west edge; no metal in the notch) | `pilot`, 6e600a8 |
-| Hold ECO | few endpoints, only touched nets routed | 31 endpoints under 12 ps at FF, 31 buffers, 1,280 nets routed again; hold at FF 11.6 ps after it | `pilot`, 6e600a8 |
-| Line and branch coverage | at least 90% | 99.4% and 97.7% | CI, cf0deb8 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 (one more proved equivalent) | CI, cf0deb8 |
-| Setup at SS, 889 ps, every mode | no miss | eight lanes: WNS +2.9 ps, TNS 0 | `route-5`, a2edee7 |
-| Hold at SS, TT and FF | no miss | eight lanes: +19.7, +16.0, +5.4 ps | `route-5`, a2edee7 |
-| SLVT share of cells | at most 35% | eight lanes: 7.3% | `route-5`, a2edee7 |
-| Static IR drop at SS | at most 3% | eight lanes: 1.28% VDD, 1.40% VSS | `route-5`, a2edee7 |
-| DRC, LVS, routing | clean | eight lanes: pass, pass, 0 router markers | `route-5`, a2edee7 |
-| Clock skew, own check over all sinks | 30 ps (the tree's bound) | 25.6 ps on global-route wires after the clock balance (58.1 ps before); routed: not yet measured | `release-2`, 1608994 |
-| Power at SS, workload | none set | eight lanes: 102.2 mW, 91.8 mW in the register files | `route-5`, a2edee7 |
-| Sign-off | SIGNOFF PASS | **not run on the four-lane layout**; eight lanes: SIGNOFF OPEN | `route-5`, a2edee7 |
+| Global route | no overflow | 0 beyond the free tracks; one M2 edge at the inner corner one track over the adjusted capacity | `release-2`, 1608994; same in `release-4`, 33a692f |
+| Detailed route and ECO | no marker | release-2: 2 markers against the notch's obstruction alone, left and listed; **eco-8: one M3 short at the inner corner left, ECO failed** | `release-2`, bb31a61; `eco-8`, 33a692f |
+| Hold ECO | few endpoints, only touched nets routed | release-2: 34 buffers, 1,180 nets near them routed again, 50 min; eco-8: 23 buffers, 938 nets | `release-2`; `eco-8` |
+| Line and branch coverage | at least 90% | 99.4% and 97.7% | CI, cf0deb8; sign-off, `release-2` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 (one more proved equivalent) | CI, cf0deb8; sign-off, `release-2` |
+| Setup at SS, 889 ps, every mode | no miss | WNS +20.9 ps in func and ring, +5,343.6 ps in shift, TNS 0 (sign-off) | `release-2`, bb31a61 |
+| Hold at SS, TT and FF | no miss | +24.5, +13.4, **-0.6 ps** (2 endpoints, sign-off) | `release-2`, bb31a61 |
+| Flow's slack against sign-off's | the flow predicts sign-off | before: final report setup at SS 19.7 ps under sign-off (`route-5`); final timing hold at FF 11.9 ps over (`release-2`); after the via resistance: the ECO's selection reads setup at SS +20.9 ps, as sign-off read on release-2's final layout | `route-5`; `release-2`; `eco-12`, 0a7e952 |
+| SLVT share of cells | at most 35% | 5.3% of 98,027 cells | `release-2`, bb31a61 |
+| Static IR drop at SS | at most 3% | 1.02% (6.4 mV) | `release-2`, bb31a61 |
+| DRC, LVS, routing | clean | pass, pass (7 of 7), 0 router markers | `release-2`, bb31a61 |
+| Clock skew, own check over all sinks | 30 ps (the tree's bound) | **40.6 ps at SS, 49.4 ps at FF** on the routed wires with via resistance (insertion 439.2 to 479.8 ps at SS, 236.1 to 285.4 ps at FF); 25.6 ps on global-route wires | `release-2`, bb31a61 |
+| Power at SS, workload | none set | 100.3 mW, 91.9 mW of it in the register files | `release-2`, bb31a61 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: slack (hold at FF) failed, 27 groups passed | `release-2`, bb31a61 |
 
 Every run is listed in [runs/README.rst](runs/README.rst), with a record of
 each one that decided something.
@@ -65,21 +68,28 @@ sign-off. Its four-lane runs so far:
 * `release-1` (cf0deb8): the detailed route held at 28 violations and was
   stopped; the flow then kept a twentieth of M2 and M3 and held the inner
   corner to half density (`route-corner`).
-* `pilot` (6e600a8): to global route in 3 minutes, detailed route in 83
-  minutes to 2 markers, and a hold ECO of only 31 endpoints, whose route
-  kept the same 2 markers: via landings just inside the notch's west edge,
-  against the notch's obstruction. The ECO now lists and leaves markers
-  against that obstruction alone and fails on any other (see the
-  integration notes); the stage failed then and the run stopped there.
-* `release-2` (1608994, then bb31a61): the clock tree is balanced on
-  global-route wires by sizing each clock gate's subtree (`clock-balance`),
-  which took the spread over `core_clk` from 58.1 to 25.6 ps. Its detailed
-  route held 3 markers from its 27th iteration while single iterations took
-  20 minutes, and was started again with a cap of 25 iterations.
+* `pilot` (6e600a8): detailed route to 2 markers against the notch's
+  obstruction; the ECO now lists and leaves such markers and fails on any
+  other (integration notes).
+* `release-2` (1608994, then bb31a61): with the clock balance on
+  global-route wires (58.1 to 25.6 ps over `core_clk`) and the detailed
+  route capped at 25 iterations, it reached sign-off in 2 h 39 min for its
+  second start (19.7 GB): SIGNOFF FAIL on hold at FF alone, -0.6 ps at two
+  live-to-snapshot paths of the accumulator that the flow had read at
+  +11.3 ps. The flow's extraction gave every via 0 ohm; it now sets the
+  platform's via resistances first (`flow/via_resistance.tcl`).
+* `release-3` (0a7e952) was stopped when `eco-12` showed that, with the
+  true slack, a 12 ps margin took 150 endpoints and an ECO route that held
+  at about 1,950 violations; the margin is now 8 ps.
+* `release-4` (33a692f) repeated release-2's netlist and routed design byte
+  for byte and was stopped at its ECO for the session's time. Its ECO,
+  run on the same routed design as `eco-8` (23 buffers), left one new M3
+  short at the inner corner of the L that two more rounds did not mend, so
+  the stage fails there.
 
-Open, with its figure in `signoff/pending` or above: the sign-off verdict
-and every figure of the routed four-lane layout; our own clock check on the
-routed layout.
+Open, with its figure in `signoff/pending` or above: SIGNOFF PASS of the
+four-lane layout (the ECO's route at the inner corner, then sign-off of the
+corrected flow); our own clock check on the routed layout.
 
 Known weaknesses: the cell count is 33% over the plan's estimate of 50,000,
 because only the lane slices shrink with the lane count
@@ -88,8 +98,11 @@ of a group at the ports, so that case is reached only by the bench
 script's forced-stall run (see `tb/README.rst`); mutants 94, 99 and 105
 survive, with the reasoning in `tb/README.rst`; the router leaves a few
 shapes nearer the notch's edge than its spacing to an obstruction, which
-the chip must allow for (integration notes); the clock balance adds about
-17 minutes to the global-route stage.
+the chip must allow for (integration notes), and the inner corner is where
+the router's markers gather (release-2's first detailed route and eco-8's
+ECO each left a short there); the clock balance adds about 17 minutes to
+the global-route stage, and on the routed wires the tree's skew is 40.6 ps
+at SS, which sizing alone cannot close (trial `clock-routed`).
 
 The TCC is one flat level, so flat timing across a hierarchy does not apply.
 
@@ -121,18 +134,20 @@ Other targets: `make synth`, `make floorplan`, `make place`, `make route`
 (clock trees, routing, the hold ECO, fill and GDS), `make views` (LEF, Liberty, SDC, SPEF
 and netlist for hand-off, the LEF cut to the L and held to it by
 `make check-abstract`), `make final-timing` (the slack of every mode at SS
-and FF on OpenROAD's extraction), `make check-clocks`, `make check-final`, and
+and FF on OpenROAD's extraction, with the platform's via resistances), `make check-clocks`, `make check-final`, and
 `make signoff`, which rebuilds everything, runs our own checks and then
 the whole sign-off. On this machine (15 cores, 47 GB), on six threads,
-one uninterrupted `make signoff` of the eight-lane design from an empty
-build took 125.5 minutes, with 19.6 GB in its largest process (run
-`route-5`): synthesis to global
-route 2 minutes, detailed routing 47, the hold ECO 50 (it then routed the
-whole design again; it now keeps the wires of the nets it does not touch), the final report and GDS 3, our own checks 8 and the whole
-sign-off 16.5. Another flow run shared the machine for most of it; run
-`route-4` took 127 minutes the same way. Two such runs side by side need
-more memory than the machine has once one reaches sign-off: the
-out-of-memory killer stopped an ECO that way. Results go to
+the four-lane design takes about 20 minutes from synthesis to the end of
+the global route with its clock balances, 60 minutes for the detailed
+route (16.4 GB; run `release-4`), 50 to 90 minutes for the hold ECO
+(release-2: 50 with 34 buffers; eco-8: 57 for its route and 33 for each
+further round), 3 for the final report and GDS, about 10 for our own checks
+and 22 for the whole sign-off (release-2, whose second start, from the
+detailed route on, took 2 h 39 min with 19.7 GB in its largest process,
+the ECO's). No four-lane `make signoff` has yet run uninterrupted from an
+empty build to the end. Two such runs side by side need more memory than
+the machine has once one reaches sign-off: the out-of-memory killer
+stopped an ECO that way. Results go to
 `build/`, which can be a link to a scratch folder.
 
 ## Contents
