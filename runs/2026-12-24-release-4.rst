@@ -76,8 +76,12 @@ release-4 reproduced, run in a folder of its own from 16:47 on six threads.
   ``net7300`` and ``u_accum._01190_`` at (122.256, 81.445) to
   (122.274, 81.629): two wires on the same M3 track just west of the notch,
   crossing the notch's southern edge line at y = 81.6;
-* round 1 (33 minutes), with the 26 nets at and near the short cut again,
-  ended on the same short at the same place; round 2 is listed below.
+* round 1 (33 minutes) and round 2 (31 minutes), each with the 26 nets at
+  and near the short cut again, ended on the same short at the same place;
+* the ECO then failed as it should, after 2 h 5 min (largest process
+  19.7 GB): 7 markers left, 6 of them metal-spacing markers against the
+  notch's obstruction alone and the short. No DEF was written, so nothing
+  after the ECO ran.
 
 The short is the same kind of marker that release-2's first detailed route
 left at (122.148, 81.481): the inner corner of the L, where the last M3

@@ -139,9 +139,9 @@ and FF on OpenROAD's extraction, with the platform's via resistances), `make che
 the whole sign-off. On this machine (15 cores, 47 GB), on six threads,
 the four-lane design takes about 20 minutes from synthesis to the end of
 the global route with its clock balances, 60 minutes for the detailed
-route (16.4 GB; run `release-4`), 50 to 90 minutes for the hold ECO
-(release-2: 50 with 34 buffers; eco-8: 57 for its route and 33 for each
-further round), 3 for the final report and GDS, about 10 for our own checks
+route (16.4 GB; run `release-4`), 50 minutes to 2 hours for the hold ECO
+(release-2: 50 with 34 buffers; eco-8: 57 for its route and about 32 for
+each of its two further rounds), 3 for the final report and GDS, about 10 for our own checks
 and 22 for the whole sign-off (release-2, whose second start, from the
 detailed route on, took 2 h 39 min with 19.7 GB in its largest process,
 the ECO's). No four-lane `make signoff` has yet run uninterrupted from an
