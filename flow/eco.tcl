@@ -155,8 +155,38 @@ foreach entry $endpoints {
 puts $report "buffers added: $count, endpoints left for their setup slack: $skipped"
 flush $report
 
+# The inner corner of the L is where the router leaves its markers: in run
+# release-2 the first detailed route kept a short at (122.148, 81.481) on M3,
+# and in trial eco-8 the ECO mended it and left another at (122.256, 81.445)
+# through two more rounds. Both were on the net of the flip-flop whose pins
+# sit under the corner, against nets that pass the corner on M3. The cells
+# that come within 0.5 um of the corner therefore move out of it under a
+# placement blockage that lasts for this legalisation only; their nets are
+# routed again like the buffers' nets.
+set die [$block getDieArea]
+set corner_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set corner_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set clear [expr {$dbu / 2}]
+set corner [odb::Rect]
+$corner init [expr {$corner_x - $clear}] [expr {$corner_y - $clear}] [expr {$corner_x + $clear}] [expr {$corner_y + $clear}]
+set moved {}
 foreach inst [$block getInsts] {
-    if {[dict exists $statuses [$inst getName]]} {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] eq "PLACED" && [$box xMax] > [$corner xMin] && [$box xMin] < [$corner xMax] \
+            && [$box yMax] > [$corner yMin] && [$box yMin] < [$corner yMax]} {
+        lappend moved $inst
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+}
+set keepout [odb::dbBlockage_create $block [$corner xMin] [$corner yMin] [$corner xMax] [$corner yMax]]
+
+foreach inst [$block getInsts] {
+    if {[dict exists $statuses [$inst getName]] && $inst ni $moved} {
         $inst setPlacementStatus LOCKED
     }
 }
@@ -166,6 +196,16 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus [dict get $statuses [$inst getName]]
     }
 }
+odb::dbBlockage_destroy $keepout
+foreach inst $moved {
+    set box [$inst getBBox]
+    if {[$box xMax] > [$corner xMin] && [$box xMin] < [$corner xMax] && [$box yMax] > [$corner yMin] && [$box yMin] < [$corner yMax]} {
+        error "eco: [$inst getName] is still at the inner corner"
+    }
+    puts $report [format "moved from the inner corner: %s to (%.3f, %.3f)" [$inst getName] \
+        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
+puts $report "cells moved from the inner corner: [llength $moved]"
 check_placement
 
 # The cut nets lose their wires and get new guides; every other net keeps
@@ -212,7 +252,9 @@ proc nets_near {box} {
     return [nets_in $area]
 }
 # nets of the cells whose row lies within one row of the area and that come
-# within 2 um of it sideways
+# within 2 um of it sideways, clock nets left out: in trial eco-corner-1 a
+# clock net near a new buffer, routed again, came 15.5 ps later at FF and
+# two scan inputs behind it missed hold by 1.5 ps after the route
 proc nets_in {area} {
     global rows reach row_height
     set names {}
@@ -225,7 +267,7 @@ proc nets_in {area} {
             if {$x1 >= [$area xMin] - $reach && $x0 <= [$area xMax] + $reach} {
                 foreach iterm [$other getITerms] {
                     set net [$iterm getNet]
-                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
                         lappend names [$net getName]
                     }
                 }
@@ -242,15 +284,40 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# around the moved cells, where they were and where they are
+foreach name [nets_in $corner] {
+    dict set nearby $name 1
+}
+foreach inst $moved {
+    foreach name [nets_near [$inst getBBox]] {
+        dict set nearby $name 1
+    }
+}
 set cut_near [cut_wires [dict keys $nearby]]
 puts $report "nets of cells near the new buffers: [dict size $nearby], wires cut: $cut_near"
 
 # The router's markers are mended the same way: the nets that a marker
 # names and the nets of the cells within 2 um and one row of it lose their
-# wires and are routed again from their guides.
+# wires and are routed again from their guides. Markers against the notch's
+# obstruction alone are left (below).
+set notch_x [expr {double($corner_x) / $dbu}]
+set notch_y [expr {double($corner_y) / $dbu}]
+proc at_notch {marker} {
+    global notch_x notch_y
+    lassign $marker type layer x0 y0 x1 y1 nets blocked
+    if {!$blocked || [llength $nets] > 1} {
+        return 0
+    }
+    set west [expr {abs($x1 - $notch_x) < 0.001 && $y1 >= $notch_y}]
+    set south [expr {abs($y1 - $notch_y) < 0.001 && $x1 >= $notch_x}]
+    expr {$west || $south}
+}
 set at_markers [dict create]
 foreach marker $markers {
     lassign $marker type layer x0 y0 x1 y1 nets blocked
+    if {[at_notch $marker]} {
+        continue
+    }
     foreach name $nets {
         dict set at_markers $name 1
     }
@@ -317,19 +384,6 @@ puts $report "detailed route tries: [expr {$tries + 1}]"
 # its own spacing to the L (integration notes). Any other marker gets up to
 # two more rounds, in which the nets at and near it lose their wires again,
 # and fails the ECO if it stays.
-set die [$block getDieArea]
-set notch_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-set notch_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
-proc at_notch {marker} {
-    global notch_x notch_y
-    lassign $marker type layer x0 y0 x1 y1 nets blocked
-    if {!$blocked || [llength $nets] > 1} {
-        return 0
-    }
-    set west [expr {abs($x1 - $notch_x) < 0.001 && $y1 >= $notch_y}]
-    set south [expr {abs($y1 - $notch_y) < 0.001 && $x1 >= $notch_x}]
-    expr {$west || $south}
-}
 proc other_markers {} {
     if {![file exists $::env(ECO_MARKERS)]} {
         error "eco: the router wrote no marker report"
