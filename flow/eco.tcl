@@ -155,38 +155,8 @@ foreach entry $endpoints {
 puts $report "buffers added: $count, endpoints left for their setup slack: $skipped"
 flush $report
 
-# The inner corner of the L is where the router leaves its markers: in run
-# release-2 the first detailed route kept a short at (122.148, 81.481) on M3,
-# and in trial eco-8 the ECO mended it and left another at (122.256, 81.445)
-# through two more rounds. Both were on the net of the flip-flop whose pins
-# sit under the corner, against nets that pass the corner on M3. The cells
-# that come within 0.5 um of the corner therefore move out of it under a
-# placement blockage that lasts for this legalisation only; their nets are
-# routed again like the buffers' nets.
-set die [$block getDieArea]
-set corner_x [expr {([$die xMin] + [$die xMax]) / 2}]
-set corner_y [expr {([$die yMin] + [$die yMax]) / 2}]
-set clear [expr {$dbu / 2}]
-set corner [odb::Rect]
-$corner init [expr {$corner_x - $clear}] [expr {$corner_y - $clear}] [expr {$corner_x + $clear}] [expr {$corner_y + $clear}]
-set moved {}
 foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    if {[$inst getPlacementStatus] eq "PLACED" && [$box xMax] > [$corner xMin] && [$box xMin] < [$corner xMax] \
-            && [$box yMax] > [$corner yMin] && [$box yMin] < [$corner yMax]} {
-        lappend moved $inst
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set touched [$net getName] 1
-            }
-        }
-    }
-}
-set keepout [odb::dbBlockage_create $block [$corner xMin] [$corner yMin] [$corner xMax] [$corner yMax]]
-
-foreach inst [$block getInsts] {
-    if {[dict exists $statuses [$inst getName]] && $inst ni $moved} {
+    if {[dict exists $statuses [$inst getName]]} {
         $inst setPlacementStatus LOCKED
     }
 }
@@ -196,16 +166,6 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus [dict get $statuses [$inst getName]]
     }
 }
-odb::dbBlockage_destroy $keepout
-foreach inst $moved {
-    set box [$inst getBBox]
-    if {[$box xMax] > [$corner xMin] && [$box xMin] < [$corner xMax] && [$box yMax] > [$corner yMin] && [$box yMin] < [$corner yMax]} {
-        error "eco: [$inst getName] is still at the inner corner"
-    }
-    puts $report [format "moved from the inner corner: %s to (%.3f, %.3f)" [$inst getName] \
-        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
-}
-puts $report "cells moved from the inner corner: [llength $moved]"
 check_placement
 
 # The cut nets lose their wires and get new guides; every other net keeps
@@ -252,9 +212,7 @@ proc nets_near {box} {
     return [nets_in $area]
 }
 # nets of the cells whose row lies within one row of the area and that come
-# within 2 um of it sideways, clock nets left out: in trial eco-corner-1 a
-# clock net near a new buffer, routed again, came 15.5 ps later at FF and
-# two scan inputs behind it missed hold by 1.5 ps after the route
+# within 2 um of it sideways
 proc nets_in {area} {
     global rows reach row_height
     set names {}
@@ -267,7 +225,7 @@ proc nets_in {area} {
             if {$x1 >= [$area xMin] - $reach && $x0 <= [$area xMax] + $reach} {
                 foreach iterm [$other getITerms] {
                     set net [$iterm getNet]
-                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
                         lappend names [$net getName]
                     }
                 }
@@ -284,40 +242,42 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# around the moved cells, where they were and where they are
-foreach name [nets_in $corner] {
-    dict set nearby $name 1
-}
-foreach inst $moved {
-    foreach name [nets_near [$inst getBBox]] {
-        dict set nearby $name 1
-    }
-}
 set cut_near [cut_wires [dict keys $nearby]]
 puts $report "nets of cells near the new buffers: [dict size $nearby], wires cut: $cut_near"
 
 # The router's markers are mended the same way: the nets that a marker
 # names and the nets of the cells within 2 um and one row of it lose their
-# wires and are routed again from their guides. Markers against the notch's
-# obstruction alone are left (below).
-set notch_x [expr {double($corner_x) / $dbu}]
-set notch_y [expr {double($corner_y) / $dbu}]
-proc at_notch {marker} {
-    global notch_x notch_y
-    lassign $marker type layer x0 y0 x1 y1 nets blocked
-    if {!$blocked || [llength $nets] > 1} {
-        return 0
+# wires and are routed again from their guides. So do the nets whose guides
+# pass within 1 um of a marker that is not against the notch's obstruction
+# alone, since a wire laid past the marker is as much in the way as one
+# that ends there: release-2's first detailed route left a short on M3 at
+# the inner corner of the L, between the net of the flip-flop under the
+# corner and a net that passes it, and in trial eco-8, which cut only the
+# nets of the cells near it, the route mended it and left a new short a
+# track over against another passing net through two more rounds (run
+# records release-2 and eco-8). With the passing nets cut too (trial
+# eco-guides) the route ended with no marker but the notch's.
+proc nets_through {x0 y0 x1 y1 grow} {
+    global dbu
+    set lx [expr {round(($x0 - $grow) * $dbu)}]
+    set ly [expr {round(($y0 - $grow) * $dbu)}]
+    set hx [expr {round(($x1 + $grow) * $dbu)}]
+    set hy [expr {round(($y1 + $grow) * $dbu)}]
+    set names {}
+    foreach net [[ord::get_db_block] getNets] {
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            if {[$box xMax] > $lx && [$box xMin] < $hx && [$box yMax] > $ly && [$box yMin] < $hy} {
+                lappend names [$net getName]
+                break
+            }
+        }
     }
-    set west [expr {abs($x1 - $notch_x) < 0.001 && $y1 >= $notch_y}]
-    set south [expr {abs($y1 - $notch_y) < 0.001 && $x1 >= $notch_x}]
-    expr {$west || $south}
+    return $names
 }
 set at_markers [dict create]
 foreach marker $markers {
     lassign $marker type layer x0 y0 x1 y1 nets blocked
-    if {[at_notch $marker]} {
-        continue
-    }
     foreach name $nets {
         dict set at_markers $name 1
     }
@@ -326,6 +286,13 @@ foreach marker $markers {
     set near [nets_in $area]
     foreach name $near {
         dict set at_markers $name 1
+    }
+    if {!$blocked || [llength $nets] > 1} {
+        set through [nets_through $x0 $y0 $x1 $y1 1.0]
+        foreach name $through {
+            dict set at_markers $name 1
+        }
+        puts $report "nets whose guides pass within 1 um of the marker: [llength $through]"
     }
     puts $report [format "marker %s on %s at (%.3f, %.3f): nets %s, %d nets near it" $type $layer $x0 $y0 \
         [join $nets " "] [llength $near]]
@@ -382,8 +349,21 @@ puts $report "detailed route tries: [expr {$tries + 1}]"
 # also with the nets routed again and a temporary obstruction round each
 # marker (run pilot, ECO trial). They are listed and left; the chip keeps
 # its own spacing to the L (integration notes). Any other marker gets up to
-# two more rounds, in which the nets at and near it lose their wires again,
-# and fails the ECO if it stays.
+# two more rounds, in which the nets at, near and past it lose their wires
+# again, and fails the ECO if it stays.
+set die [$block getDieArea]
+set notch_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set notch_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+proc at_notch {marker} {
+    global notch_x notch_y
+    lassign $marker type layer x0 y0 x1 y1 nets blocked
+    if {!$blocked || [llength $nets] > 1} {
+        return 0
+    }
+    set west [expr {abs($x1 - $notch_x) < 0.001 && $y1 >= $notch_y}]
+    set south [expr {abs($y1 - $notch_y) < 0.001 && $x1 >= $notch_x}]
+    expr {$west || $south}
+}
 proc other_markers {} {
     if {![file exists $::env(ECO_MARKERS)]} {
         error "eco: the router wrote no marker report"
@@ -410,6 +390,10 @@ for {set round 1} {$round <= 2} {incr round} {
         set area [odb::Rect]
         $area init [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
         foreach name [nets_in $area] {
+            dict set again $name 1
+        }
+        # the passing nets within 2 um in the first round, 4 um in the second
+        foreach name [nets_through $x0 $y0 $x1 $y1 [expr {2.0 * $round}]] {
             dict set again $name 1
         }
         puts $report [format "round %d: marker %s on %s at (%.3f, %.3f), nets %s" $round $type $layer $x0 $y0 [join $nets " "]]
