@@ -209,6 +209,28 @@ the first column. Figures are at SS unless a row says otherwise.
      - The ECO at 8 ps: 23 endpoints, 23 buffers, 938 nets near them cut;
        hold at FF +1.6 ps before it. Its route left one new M3 short at the
        inner corner, which its extra rounds kept. No sign-off.
+   * - `eco-corner-1 <2026-12-24-eco-guides.rst>`_
+     - 2026-12-24
+     - a copy of the ECO script, on release-2's routed design
+     - The ECO at 8 ps with the cells at the inner corner moved out: no
+       marker but the notch's, but a clock net re-laid 15.5 ps slower and
+       hold at FF -1.5 ps after the route.
+   * - `eco-guides <2026-12-24-eco-guides.rst>`_
+     - 2026-12-24
+     - a copy of the ECO script, on release-2's routed design
+     - The ECO at 8 ps with the nets passing within 1 um of a marker cut
+       too: no marker but the two against the notch, hold at FF +8.8 ps
+       after the route, 52 minutes, 21.5 GB. Taken into the flow (807c56d).
+   * - `eco-corner-2 <2026-12-24-eco-guides.rst>`_
+     - 2026-12-24
+     - d8d98ed, on release-2's routed design
+     - eco-corner-1 with clock nets out of the cuts: the router re-laid the
+       same clock net anyway; hold at FF -4.6 ps.
+   * - `release-5 <2026-12-24-eco-guides.rst>`_
+     - 2026-12-24
+     - d8d98ed
+     - ``make signoff`` from a clean clone; stopped in synthesis after 40
+       seconds, when eco-guides had passed.
 
 ``place.png`` is generated: ``make place`` draws it from the placed DEF with
 ``flow/picture.tcl`` into ``build/flow/place.png``, and the copy here is from
