@@ -70,7 +70,7 @@ fi
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-MULTITOP \
     --timescale 1ns/1ps --x-assign unique --x-initial unique \
     --top-module tcc_scan_tb -j "$jobs" --Mdir "$build/obj" -o tcc_scan_tb \
-    "$models" tb/models/ICGx1_ASAP7_75t_R.sv rtl/macros/fakeregfile_128x64.sv \
+    "$models" tb/models/ICGx1_ASAP7_75t_R.sv tb/models/ICG_sizes.sv rtl/macros/fakeregfile_128x64.sv \
     "$netlist" tb/tcc_scan_tb.sv > "$build/build.log" 2>&1; then
   grep -m 10 '%Error' "$build/build.log"
   fail "build failed, see $build/build.log"
