@@ -115,22 +115,24 @@ The two reset synchronisers are not on a chain.
 Hand-off state
 --------------
 
-The four-lane block was last routed, filled and merged to GDS with a hold
-ECO in run ``release-2``, and ``make views`` writes hand-off views into
-``build/views``: the LEF abstract, Liberty at SS and FF (each written in a
-session of its own, from constraints without the input driving cells), the
-SDC, the SPEF and the netlist. The LEF abstract has the L outline with the
-notch free, and ``make views`` checks it (``make check-abstract``). It has
-so far been written and checked from the placed database only. On
-release-2's layout sign-off read setup at SS +20.9 ps and hold at FF
--0.6 ps at two endpoints; the flow now reads the same slack as sign-off
-and its ECO takes every endpoint under 8 ps at FF, so that a chip whose
-flat timing reads hold inside the block a few ps worse than the block
-alone keeps some margin. The block is not signed off: no layout of the
-corrected flow has passed its ECO yet, since the ECO's route left a short
-on M3 at the inner corner of the L (run ``eco-8``). The open items are
-listed in ``signoff/pending`` and in the README's status.
+The four-lane block was routed, filled and merged to GDS with a hold ECO
+in run ``release-6`` (commit 807c56d), one ``make signoff`` from a clean
+checkout, and sign-off gave SIGNOFF PASS: setup at SS +20.9 ps, hold at
+SS +24.6 ps, at TT +18.5 ps and at FF +8.76 ps. The flow's final timing
+reads the same slack (+20.9 and +8.8 ps), and its ECO takes every endpoint
+under 8 ps at FF, so that a chip whose flat timing reads hold inside the
+block a few ps worse than the block alone keeps some margin. ``make
+views`` writes hand-off views into ``build/views``: the LEF abstract,
+Liberty at SS and FF (each written in a session of its own, from
+constraints without the input driving cells), the SDC, the SPEF and the
+netlist. The LEF abstract has the L outline with the notch free, and
+``make views`` checks it (``make check-abstract``). It has so far been
+written and checked from the placed database only; ``make signoff`` does
+not run it, and it was not run on release-6's layout. Our own clock check
+reads the tree's skew at 34.5 ps at SS and 43.0 ps at FF against its
+30 ps bound (listed in ``signoff/pending`` and in the README's status);
+sign-off's own clock items pass.
 
 Power at SS over the workload is 100.3 mW, of which 91.9 mW are the
 register files' own figures, and the static drop at SS is 1.02% (run
-``release-2``).
+``release-6``; release-2 read the same).

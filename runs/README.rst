@@ -231,10 +231,23 @@ the first column. Figures are at SS unless a row says otherwise.
      - d8d98ed
      - ``make signoff`` from a clean clone; stopped in synthesis after 40
        seconds, when eco-guides had passed.
+   * - `release-6 <2026-12-24-release-6.rst>`_
+     - 2026-12-24
+     - 807c56d
+     - ``make signoff SIGNOFF_RUN_ARGS=--record`` from a clean clone:
+       SIGNOFF PASS, 28 groups passed, in 3 h 0 min 48 s (21.4 GB). Setup
+       at SS +20.9 ps, hold at FF +8.76 ps. Own checks: clock skew 34.5 ps
+       at SS against 30 (fails, pending); scan simulation could not build
+       (no model of the resized clock gates).
+   * - `scan-routed <2026-12-24-release-6.rst>`_
+     - 2026-12-24
+     - the commit that adds the clock gates' models, on release-6's netlist
+     - The scan shift simulation of the routed netlist with the larger clock
+       gates' models: 16 chains, 22,170 flip-flops, 0 errors, SCAN PASS.
 
 ``place.png`` is generated: ``make place`` draws it from the placed DEF with
 ``flow/picture.tcl`` into ``build/flow/place.png``, and the copy here is from
 the run ``place-a82``. ``final.png`` is drawn the same way by ``make route``
-from the final DEF of ``release-2``, the last four-lane layout to reach the
-final stage. ``signoff.csv`` is written by sign-off's ``--record`` run of
-``release-2``, whose verdict was SIGNOFF FAIL on hold at FF.
+from the final DEF of ``release-6``. ``signoff.csv`` is written by
+sign-off's ``--record`` run of ``release-6``, whose verdict was SIGNOFF
+PASS.

@@ -20,50 +20,52 @@ four-lane placement with each cell coloured by its unit (run
 
 ## Targets and results
 
-The routed figures are those of run `release-2` (commits 1608994, then
-bb31a61), the last four-lane layout that reached the final stage and
-sign-off. Its sign-off verdict was SIGNOFF FAIL on hold at FF alone. The
-flow has since been corrected (via resistance in its own extraction, an
-ECO margin of 8 ps), and run `release-4` of the corrected flow reproduced
-release-2's routed design byte for byte, but no layout of the corrected
-flow has yet passed its ECO (see Status).
+The routed figures are those of run `release-6` (commit 807c56d): one
+`make signoff SIGNOFF_RUN_ARGS=--record` from a clean checkout, whose
+sign-off verdict is SIGNOFF PASS. Our own clock check fails on it (the
+tree's 30 ps skew bound), and its scan shift simulation lacked models of
+the resized clock gates, which were added after it; see Status.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Region interval at 4 lanes | at most 5,400 cycles (2,700 at 8 lanes) | 3,052 cycles | bench `workload` in CI, cf0deb8; sign-off, `release-2` |
+| Region interval at 4 lanes | at most 5,400 cycles (2,700 at 8 lanes) | 3,052 cycles | bench `workload` in CI, cf0deb8; sign-off, `release-6`, 807c56d |
 | Cells | planned size 66,583 (corrected), at most 100,000 | 66,583 synthesized (sign-off counts 66,573) | `synth-2`, 3d8e1f5 |
 | Outline | box 3:2, NE quarter cut, at most 40,344 um2 | 244.8 by 163.2 um, 39,951 um2 | `place-4l`, c4cbd25 |
 | Utilisation over the L | 54% | 54.0% after placement | `place-4l`, c4cbd25 |
 | Placed setup at SS | within about -45 ps | WNS -9.5 ps, TNS -15.0 ps; with the inner corner at half density **-133.1 ps** before repair, +10.6 ps after the global route's | `place-4l`, c4cbd25; `route-corner` |
-| Global route | no overflow | 0 beyond the free tracks; one M2 edge at the inner corner one track over the adjusted capacity | `release-2`, 1608994; same in `release-4`, 33a692f |
-| Detailed route and ECO | no marker | release-2: 2 markers against the notch's obstruction alone, left and listed; **eco-8: one M3 short at the inner corner left, ECO failed** | `release-2`, bb31a61; `eco-8`, 33a692f |
-| Hold ECO | few endpoints, only touched nets routed | release-2: 34 buffers, 1,180 nets near them routed again, 50 min; eco-8: 23 buffers, 938 nets | `release-2`; `eco-8` |
-| Line and branch coverage | at least 90% | 99.4% and 97.7% | CI, cf0deb8; sign-off, `release-2` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 (one more proved equivalent) | CI, cf0deb8; sign-off, `release-2` |
-| Setup at SS, 889 ps, every mode | no miss | WNS +20.9 ps in func and ring, +5,343.6 ps in shift, TNS 0 (sign-off) | `release-2`, bb31a61 |
-| Hold at SS, TT and FF | no miss | +24.5, +13.4, **-0.6 ps** (2 endpoints, sign-off) | `release-2`, bb31a61 |
-| Flow's slack against sign-off's | the flow predicts sign-off | before: final report setup at SS 19.7 ps under sign-off (`route-5`); final timing hold at FF 11.9 ps over (`release-2`); after the via resistance: the ECO's selection reads setup at SS +20.9 ps, as sign-off read on release-2's final layout | `route-5`; `release-2`; `eco-12`, 0a7e952 |
-| SLVT share of cells | at most 35% | 5.3% of 98,027 cells | `release-2`, bb31a61 |
-| Static IR drop at SS | at most 3% | 1.02% (6.4 mV) | `release-2`, bb31a61 |
-| DRC, LVS, routing | clean | pass, pass (7 of 7), 0 router markers | `release-2`, bb31a61 |
-| Clock skew, own check over all sinks | 30 ps (the tree's bound) | **40.6 ps at SS, 49.4 ps at FF** on the routed wires with via resistance (insertion 439.2 to 479.8 ps at SS, 236.1 to 285.4 ps at FF); 25.6 ps on global-route wires | `release-2`, bb31a61 |
-| Power at SS, workload | none set | 100.3 mW, 91.9 mW of it in the register files | `release-2`, bb31a61 |
-| Sign-off | SIGNOFF PASS | **SIGNOFF FAIL**: slack (hold at FF) failed, 27 groups passed | `release-2`, bb31a61 |
+| Global route | no overflow | 0 beyond the free tracks; one M2 edge at the inner corner one track over the adjusted capacity | `release-2`, 1608994; same route in `release-6`, 807c56d |
+| Detailed route and ECO | no marker | 2 markers against the notch's obstruction alone, left and listed; the first route's M3 short at the inner corner mended by the ECO | `release-6`, 807c56d |
+| Hold ECO | few endpoints, only touched nets routed | 23 buffers; 938 nets near them and 160 at the markers routed again; 49 min, 21.4 GB | `release-6`, 807c56d |
+| Line and branch coverage | at least 90% | 99.4% and 97.7% | CI, cf0deb8; sign-off, `release-6` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 (one more proved equivalent) | CI, cf0deb8; sign-off, `release-6` |
+| Setup at SS, 889 ps, every mode | no miss | WNS +20.9 ps in func and ring, +5,343.6 ps in shift, TNS 0 (sign-off) | `release-6`, 807c56d |
+| Hold at SS, TT and FF | no miss | +24.6, +18.5, +8.8 ps (sign-off); release-2 had -0.6 ps at FF | `release-6`, 807c56d |
+| Flow's slack against sign-off's | the flow predicts sign-off | before: final report setup at SS 19.7 ps under sign-off (`route-5`); final timing hold at FF 11.9 ps over (`release-2`). After the via resistance: final timing setup at SS +20.9 ps and hold at FF +8.8 ps, sign-off +20.9 and +8.76 ps | `route-5`; `release-2`; `release-6`, 807c56d |
+| SLVT share of cells | at most 35% | 5.3% of 98,016 cells | `release-6`, 807c56d |
+| Static IR drop at SS | at most 3% | 1.02% (6.4 mV) | `release-6`, 807c56d |
+| DRC, LVS, routing | clean | pass, pass (7 of 7), 0 router markers by sign-off's count | `release-6`, 807c56d |
+| Clock skew, own check over all sinks | 30 ps (the tree's bound) | **34.5 ps at SS, 43.0 ps at FF** on the final extraction (insertion 439.3 to 473.7 ps at SS, 236.1 to 279.1 ps at FF); sign-off's own clock items pass (its skew 39.2 ps) | `release-6`, 807c56d |
+| Power at SS, workload | none set | 100.3 mW, 91.9 mW of it in the register files | `release-6`, 807c56d |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 groups passed; not applicable: frozen, antenna, rebuilt, levels, faults, record | `release-6`, 807c56d |
+| `make signoff` from a clean checkout | none set | 3 h 0 min 48 s on six threads, largest process 21.4 GB (the ECO) | `release-6`, 807c56d |
 
 Every run is listed in [runs/README.rst](runs/README.rst), with a record of
 each one that decided something.
 
 ## Status
 
-The block is **not signed off**. The RTL is frozen again at commit
-3d8e1f5, the four-lane lane array; the lane count follows the sizing rule
-of the plan (see the specification, Names and parameters). The four-lane
-bench, the model, the review rows of the four-lane schedule, equivalence of
-the placed netlist and the early sign-off checks pass (CI).
+The block is **signed off**: run `release-6`, one `make signoff
+SIGNOFF_RUN_ARGS=--record` from a clean checkout of commit 807c56d, gave
+SIGNOFF PASS (28 groups passed; `runs/2026-12-24-release-6.rst`). The RTL
+is frozen at commit 3d8e1f5, the four-lane lane array; the lane count
+follows the sizing rule of the plan (see the specification, Names and
+parameters). The four-lane bench, the model, the review rows of the
+four-lane schedule, equivalence of the placed netlist and the early
+sign-off checks pass (CI).
 
 `make signoff` builds the block from the RTL to a routed, filled GDS with a
 hold ECO on the routed design, runs our own checks and then the whole
-sign-off. Its four-lane runs so far:
+sign-off. Its four-lane runs:
 
 * `release-1` (cf0deb8): the detailed route held at 28 violations and was
   stopped; the flow then kept a twentieth of M2 and M3 and held the inner
@@ -71,25 +73,32 @@ sign-off. Its four-lane runs so far:
 * `pilot` (6e600a8): detailed route to 2 markers against the notch's
   obstruction; the ECO now lists and leaves such markers and fails on any
   other (integration notes).
-* `release-2` (1608994, then bb31a61): with the clock balance on
-  global-route wires (58.1 to 25.6 ps over `core_clk`) and the detailed
-  route capped at 25 iterations, it reached sign-off in 2 h 39 min for its
-  second start (19.7 GB): SIGNOFF FAIL on hold at FF alone, -0.6 ps at two
-  live-to-snapshot paths of the accumulator that the flow had read at
-  +11.3 ps. The flow's extraction gave every via 0 ohm; it now sets the
-  platform's via resistances first (`flow/via_resistance.tcl`).
-* `release-3` (0a7e952) was stopped when `eco-12` showed that, with the
-  true slack, a 12 ps margin took 150 endpoints and an ECO route that held
-  at about 1,950 violations; the margin is now 8 ps.
-* `release-4` (33a692f) repeated release-2's netlist and routed design byte
-  for byte and was stopped at its ECO for the session's time. Its ECO,
-  run on the same routed design as `eco-8` (23 buffers), left one new M3
-  short at the inner corner of the L that two more rounds did not mend, so
-  the stage fails there.
+* `release-2` (1608994, then bb31a61): SIGNOFF FAIL on hold at FF alone,
+  -0.6 ps at two live-to-snapshot paths of the accumulator that the flow
+  had read at +11.3 ps, because the flow's extraction gave every via
+  0 ohm; it now sets the platform's via resistances first
+  (`flow/via_resistance.tcl`).
+* `release-3` (0a7e952) and `release-4` (33a692f) were stopped: the first
+  when a 12 ps ECO margin proved too wide with the true slack (now 8 ps),
+  the second at its ECO, which on the same routed design (`eco-8`) left an
+  M3 short at the inner corner of the L.
+* `release-5` (d8d98ed) was stopped in synthesis; `release-6` (807c56d),
+  with the ECO cutting the nets that pass its markers too (`eco-guides`),
+  passed sign-off in 3 h 1 min.
 
-Open, with its figure in `signoff/pending` or above: SIGNOFF PASS of the
-four-lane layout (the ECO's route at the inner corner, then sign-off of the
-corrected flow); our own clock check on the routed layout.
+Our own checks on release-6: floorplan, final, xcheck pass; the clock
+check fails the tree's 30 ps skew bound (34.5 ps at SS, 43.0 ps at FF),
+listed in `signoff/pending`; the scan shift simulation could not build on
+the routed netlist, which holds clock gates resized to ICGx2 to ICGx5 that
+had no model (release-2's run failed the same way, unnoticed). With the
+models added in `tb/models/ICG_sizes.sv`, the same netlist passes (16
+chains, 22,170 flip-flops, 0 errors; `scan-routed` in the run record).
+`make signoff` exits non-zero while any own check fails, so it does on
+release-6's layout for the clock check.
+
+Open: our own clock-skew bound (a change to the tree: split the first
+snapshot gate's late branch, a delay cell in front of each register
+file's clock buffer).
 
 Known weaknesses: the cell count is 33% over the plan's estimate of 50,000,
 because only the lane slices shrink with the lane count
@@ -99,10 +108,14 @@ script's forced-stall run (see `tb/README.rst`); mutants 94, 99 and 105
 survive, with the reasoning in `tb/README.rst`; the router leaves a few
 shapes nearer the notch's edge than its spacing to an obstruction, which
 the chip must allow for (integration notes), and the inner corner is where
-the router's markers gather (release-2's first detailed route and eco-8's
-ECO each left a short there); the clock balance adds about 17 minutes to
-the global-route stage, and on the routed wires the tree's skew is 40.6 ps
-at SS, which sizing alone cannot close (trial `clock-routed`).
+the router's markers gather (release-2's first detailed route, repeated in
+release-4 and release-6, left a short there for the ECO to mend); the
+ECO's route re-lays clock nets near its edits and can move a subtree's arrival by 15 to 18 ps (trials
+`eco-corner-1` and `-2`, hold at FF -1.5 and -4.6 ps), so a change near
+the trunks could read worse than release-6; the clock balance adds about
+17 minutes to the global-route stage, and on the routed wires the tree's
+skew is 34.5 ps at SS, which sizing alone cannot close (trial
+`clock-routed`).
 
 The TCC is one flat level, so flat timing across a hierarchy does not apply.
 
