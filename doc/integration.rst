@@ -126,9 +126,15 @@ views`` writes hand-off views into ``build/views``: the LEF abstract,
 Liberty at SS and FF (each written in a session of its own, from
 constraints without the input driving cells), the SDC, the SPEF and the
 netlist. The LEF abstract has the L outline with the notch free, and
-``make views`` checks it (``make check-abstract``). It has so far been
-written and checked from the placed database only; ``make signoff`` does
-not run it, and it was not run on release-6's layout. Our own clock check
+``make views`` checks it (``make check-abstract``). ``make signoff`` does
+not run it; run after release-6 in the same build folder (37 s), it wrote
+every view from the final layout and the abstract check passed (320 pin
+shapes, notch clear of obstructions and pins). The Liberty views are timed
+on the final report's SPEF, whose extraction gives vias 0 ohm: it read
+setup at SS 20.4 ps under sign-off and hold at FF 0.4 ps under on
+release-6 (+0.5 and +8.4 ps). The views are therefore not yet fit for
+hand-off timing; they should be written from the final timing's
+extraction. Our own clock check
 reads the tree's skew at 34.5 ps at SS and 43.0 ps at FF against its
 30 ps bound (listed in ``signoff/pending`` and in the README's status);
 sign-off's own clock items pass.

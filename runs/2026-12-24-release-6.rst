@@ -165,3 +165,23 @@ on release-6's final netlist (``build/scan_sim/netlist.v``, written by
 
 2 min 16 s, 2.4 GB. ``make signoff`` on a later commit runs it with the
 models; release-6's own run did not have them.
+
+views
+-----
+
+``make views`` in release-6's clone and build folder after the run, at
+00:03 (37 s): both timing models (one session a corner), the abstract,
+SDC, netlist, SPEF and GDS from the final layout, and ``check-abstract``
+on the routed abstract:
+
+::
+
+   PASS obstructions present
+   PASS notch clear of obstructions
+   PASS obstructions inside the box
+   pin shapes: 320
+   PASS notch clear of pin shapes
+   check_abstract: all passed
+
+The timing models read the final report's SPEF (vias at 0 ohm), not the
+final timing's extraction; that stays open for the hand-off.
