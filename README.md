@@ -40,7 +40,7 @@ the resized clock gates, which were added after it; see Status.
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 (one more proved equivalent) | CI, cf0deb8; sign-off, `release-6` |
 | Setup at SS, 889 ps, every mode | no miss | WNS +20.9 ps in func and ring, +5,343.6 ps in shift, TNS 0 (sign-off) | `release-6`, 807c56d |
 | Hold at SS, TT and FF | no miss | +24.6, +18.5, +8.8 ps (sign-off); release-2 had -0.6 ps at FF | `release-6`, 807c56d |
-| Flow's slack against sign-off's | the flow predicts sign-off | before: final report setup at SS 19.7 ps under sign-off (`route-5`); final timing hold at FF 11.9 ps over (`release-2`). After the via resistance: final timing setup at SS +20.9 ps and hold at FF +8.8 ps, sign-off +20.9 and +8.76 ps | `route-5`; `release-2`; `release-6`, 807c56d |
+| Flow's slack against sign-off's | the flow predicts sign-off | before: final report setup at SS 19.7 ps under sign-off (`route-5`); final timing hold at FF 11.9 ps over (`release-2`). After the via resistance: final timing setup at SS +20.9 ps and hold at FF +8.8 ps, sign-off +20.9 and +8.76 ps; the stock final report, on its own extraction, still reads setup at SS +0.5 ps | `route-5`; `release-2`; `release-6`, 807c56d |
 | SLVT share of cells | at most 35% | 5.3% of 98,016 cells | `release-6`, 807c56d |
 | Static IR drop at SS | at most 3% | 1.02% (6.4 mV) | `release-6`, 807c56d |
 | DRC, LVS, routing | clean | pass, pass (7 of 7), 0 router markers by sign-off's count | `release-6`, 807c56d |
@@ -98,7 +98,9 @@ release-6's layout for the clock check.
 
 Open: our own clock-skew bound (a change to the tree: split the first
 snapshot gate's late branch, a delay cell in front of each register
-file's clock buffer).
+file's clock buffer); the hand-off views, which `make views` writes and
+checks from the final layout but times on the final report's extraction
+(integration notes, Hand-off state).
 
 Known weaknesses: the cell count is 33% over the plan's estimate of 50,000,
 because only the lane slices shrink with the lane count
