@@ -178,10 +178,12 @@ VIEWS_LIBS_fast := $(subst _SS_,_FF_,$(TCC_LIBS))
 views: $(VIEWS)/tcc_slow.lib $(VIEWS)/tcc_fast.lib $(VIEWS)/tcc.lef $(VIEWS)/tcc.sdc \
 	$(VIEWS)/tcc.v $(VIEWS)/tcc.spef $(VIEWS)/tcc.gds check-abstract
 
-$(VIEWS)/tcc_%.lib: $(FINAL).def flow/views.tcl $(CONSTRAINTS)
+# The timing models are timed on the final timing's extraction, with the
+# platform's via resistances, whose slack equals sign-off's (run release-6).
+$(VIEWS)/tcc_%.lib: $(FINAL).def $(FINAL_RCX) flow/views.tcl $(CONSTRAINTS)
 	mkdir -p $(VIEWS)
 	VIEWS_ODB=$(FINAL).odb VIEWS_LIBS='$(VIEWS_LIBS_$*)' VIEWS_SDC=constraints/tcc_views.sdc \
-	VIEWS_SPEF=$(FINAL).spef VIEWS_CORNER=$* VIEWS_DIR=$(VIEWS) \
+	VIEWS_SPEF=$(FINAL_RCX) VIEWS_CORNER=$* VIEWS_DIR=$(VIEWS) \
 		$(LAYPNR) -exit flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 || { tail $(VIEWS)/views_$*.log; exit 1; }
 	tools/flow_check.sh $(VIEWS)/views_$*.log || { rm -f $@; exit 1; }
 	@grep -q '^views: $* written' $(VIEWS)/views_$*.log || { echo "views: $* did not finish"; rm -f $@; exit 1; }
@@ -208,9 +210,9 @@ $(VIEWS)/tcc.v: $(FINAL).def
 	mkdir -p $(VIEWS)
 	cp $(FINAL).v $@
 
-$(VIEWS)/tcc.spef: $(FINAL).def
+$(VIEWS)/tcc.spef: $(FINAL_RCX)
 	mkdir -p $(VIEWS)
-	cp $(FINAL).spef $@
+	cp $(FINAL_RCX) $@
 
 $(VIEWS)/tcc.gds: $(FINAL).gds
 	mkdir -p $(VIEWS)
