@@ -127,14 +127,13 @@ Liberty at SS and FF (each written in a session of its own, from
 constraints without the input driving cells), the SDC, the SPEF and the
 netlist. The LEF abstract has the L outline with the notch free, and
 ``make views`` checks it (``make check-abstract``). ``make signoff`` does
-not run it; run after release-6 in the same build folder (37 s), it wrote
-every view from the final layout and the abstract check passed (320 pin
-shapes, notch clear of obstructions and pins). The Liberty views are timed
-on the final report's SPEF, whose extraction gives vias 0 ohm: it read
-setup at SS 20.4 ps under sign-off and hold at FF 0.4 ps under on
-release-6 (+0.5 and +8.4 ps). The views are therefore not yet fit for
-hand-off timing; they should be written from the final timing's
-extraction. Our own clock check
+not run it; run after release-6 in the same build folder, it wrote every
+view from the final layout and the abstract check passed (320 pin shapes,
+notch clear of obstructions and pins). The timing models and the SPEF come
+from the final timing's extraction, with the platform's via resistances,
+whose slack equals sign-off's on release-6 (commit 46af6f9; the first
+views of release-6 were timed on the final report's extraction, which
+gives vias 0 ohm and read setup at SS 20.4 ps under sign-off). Our own clock check
 reads the tree's skew at 34.5 ps at SS and 43.0 ps at FF against its
 30 ps bound (listed in ``signoff/pending`` and in the README's status);
 sign-off's own clock items pass.

@@ -183,5 +183,10 @@ on the routed abstract:
    PASS notch clear of pin shapes
    check_abstract: all passed
 
-The timing models read the final report's SPEF (vias at 0 ohm), not the
-final timing's extraction; that stays open for the hand-off.
+These timing models read the final report's SPEF (vias at 0 ohm). Commit
+46af6f9 makes ``make views`` time them on, and ship, the final timing's
+extraction (``6_final_rcx.spef``); ``make views`` at 46af6f9 in the same
+clone and build folder (after a fast-forward, with the old views moved
+aside) reran only the views: both models written, the routed abstract's
+check all passed again, and 24,790 lines of the fast model differ from the
+first one's.

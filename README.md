@@ -98,9 +98,9 @@ release-6's layout for the clock check.
 
 Open: our own clock-skew bound (a change to the tree: split the first
 snapshot gate's late branch, a delay cell in front of each register
-file's clock buffer); the hand-off views, which `make views` writes and
-checks from the final layout but times on the final report's extraction
-(integration notes, Hand-off state).
+file's clock buffer). The hand-off views are written and checked from
+release-6's final layout (integration notes, Hand-off state); the rest of
+the hand-off is not done.
 
 Known weaknesses: the cell count is 33% over the plan's estimate of 50,000,
 because only the lane slices shrink with the lane count
