@@ -244,6 +244,14 @@ the first column. Figures are at SS unless a row says otherwise.
      - the commit that adds the clock gates' models, on release-6's netlist
      - The scan shift simulation of the routed netlist with the larger clock
        gates' models: 16 chains, 22,170 flip-flops, 0 errors, SCAN PASS.
+   * - `clock-delay <2026-12-25-clock-delay.rst>`_
+     - 2026-12-25
+     - 3a8d0c0 and a copy with leaf groups, on release-6's databases
+     - Where release-6's skew comes from (register files and small groups
+       early at their smallest sizes, the first snapshot gate's leaves
+       late) and the balance with delay buffers in front of early groups:
+       34.5 to 22.5 ps on release-6's routed wires, 26.0 to 19.0 ps on its
+       global-route wires. Leaf groups inside gates: 23.3 ps, not kept.
 
 ``place.png`` is generated: ``make place`` draws it from the placed DEF with
 ``flow/picture.tcl`` into ``build/flow/place.png``, and the copy here is from
