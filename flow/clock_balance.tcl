@@ -14,9 +14,7 @@
 # clock buffers are sized the same way. No size is taken that raises the
 # slew at a sink above the largest slew at any clock sink before the
 # balance, or at a tree cell's input above the largest such slew before.
-# Cells keep their threshold-voltage flavour. A group that sizing leaves
-# early gets up to two delay buffers in front of it (see below); a later
-# balance sizes them with the group. The hook is sourced inside a
+# Cells keep their threshold-voltage flavour. The hook is sourced inside a
 # procedure, so the pin table that the procedures share is global.
 
 proc cb_is_tree_cell {inst} {
@@ -140,35 +138,7 @@ proc cb_group {head sinks knobs cells} {
             lappend watched $input
         }
     }
-    # delay buffers that an earlier balance put in front of the group
-    set outer [expr {[string match ICG* [[$head getMaster] getName]] ? $head : [lindex $knobs end]}]
-    while {1} {
-        set input [[$outer findITerm [cb_clock_input $outer]] getNet]
-        if {$input eq "NULL"} {
-            break
-        }
-        set driver [cb_driver $input]
-        if {$driver eq "" || ![string match clkbuf_delay_* [$driver getName]]} {
-            break
-        }
-        lappend knobs $driver
-        set outer $driver
-    }
     list [lindex $clocks 0] $head $sinks $knobs $watched
-}
-
-# a cell's clock input: a gate's CLK, a buffer's A
-proc cb_clock_input {inst} {
-    expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}
-}
-
-proc cb_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return ""
 }
 foreach inst [$cb_block getInsts] {
     set master [[$inst getMaster] getName]
@@ -278,100 +248,26 @@ proc cb_tune {sinks knobs watched target} {
     return $changed
 }
 
-# A group that sizing leaves early gets a delay buffer in front of its
-# outermost cell (the gate, the register file's front buffer, or the leaf
-# buffer), placed on that cell and sized with the rest; a second one where
-# one is not enough. On release-6's layout the register files' clock pins
-# stayed 15 ps before the median on global-route wires after every balance,
-# at the smallest size of their buffers, and 18 ps before it on the routed
-# wires, which with the late snapshot subtree set the skew (34.5 ps at SS).
-# A buffer that does not bring the group nearer its target is taken out.
-proc cb_outer {head knobs} {
-    expr {[string match ICG* [[$head getMaster] getName]] ? \
-        ([llength $knobs] > 0 && [string match clkbuf_delay_* [[lindex $knobs end] getName]] ? [lindex $knobs end] : $head) \
-        : [lindex $knobs end]}
-}
-set ::cb_delay_count 0
-proc cb_add_delay {head knobs} {
-    set block [ord::get_db_block]
-    set outer [cb_outer $head $knobs]
-    set pin [$outer findITerm [cb_clock_input $outer]]
-    set net [$pin getNet]
-    regexp {_ASAP7_75t_[A-Z]+$} [[$outer getMaster] getName] flavour
-    set index 0
-    while {[$block findInst clkbuf_delay_$index] ne "NULL" || [$block findNet clknet_delay_$index] ne "NULL"} {
-        incr index
-    }
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2$flavour] clkbuf_delay_$index]
-    set out [odb::dbNet_create $block clknet_delay_$index]
-    $out setSigType CLOCK
-    set location [$outer getLocation]
-    $buffer setLocation [lindex $location 0] [lindex $location 1]
-    $buffer setPlacementStatus PLACED
-    $pin disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $out
-    $pin connect $out
-    return $buffer
-}
-proc cb_remove_delay {head buffer} {
-    set out [[$buffer findITerm Y] getNet]
-    set net [[$buffer findITerm A] getNet]
-    foreach iterm [$out getITerms] {
-        if {[$iterm getInst] ne $buffer} {
-            set pin $iterm
-        }
-    }
-    $pin disconnect
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm Y] disconnect
-    $pin connect $net
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $out
-}
-proc cb_early {sinks target tolerance} {
-    lassign [cb_range $sinks] low high
-    expr {$target - $low > $tolerance && $target - $low > $high - $target}
-}
-
 # Round one aims every group at its clock's median arrival. Groups that
 # cannot come early enough stay late; round two then aims at the latest
 # arrival less 12 ps, where it lies above the median, so that the early
 # groups follow them.
 set cb_changed 0
 set cb_tuned 0
-set cb_delays 0
 foreach clock [lsort -unique [lmap group $cb_groups {lindex $group 0}]] {
     lassign [cb_spread $clock] count low high median
     puts [format "clock balance: %s, %d sinks from %.1f to %.1f ps (%.1f ps), median %.1f ps" \
         $clock $count $low $high [expr {$high - $low}] $median]
     set target $median
     foreach round {1 2} {
-        for {set index 0} {$index < [llength $cb_groups]} {incr index} {
-            lassign [lindex $cb_groups $index] group_clock head sinks knobs watched
+        foreach group $cb_groups {
+            lassign $group group_clock head sinks knobs watched
             if {$group_clock ne $clock || [cb_cost $sinks $target] <= $cb_tolerance} {
                 continue
             }
             incr cb_tuned
             lassign [cb_range $sinks] low high
             incr cb_changed [cb_tune $sinks $knobs $watched $target]
-            for {set added 0} {$added < 2 && [cb_early $sinks $target $cb_tolerance]} {incr added} {
-                set before [cb_cost $sinks $target]
-                set buffer [cb_add_delay $head $knobs]
-                set trial [concat $knobs [list $buffer]]
-                cb_tune $sinks $trial $watched $target
-                if {[cb_cost $sinks $target] < $before - 0.5} {
-                    set knobs $trial
-                    lset cb_groups $index 3 $knobs
-                    incr cb_delays
-                    puts [format "clock balance: delay buffer %s in front of %s, %s" \
-                        [$buffer getName] [$head getName] [[$buffer getMaster] getName]]
-                } else {
-                    cb_remove_delay $head $buffer
-                    cb_tune $sinks $knobs $watched $target
-                    break
-                }
-            }
             lassign [cb_range $sinks] new_low new_high
             puts [format "clock balance: round %d, %s, %d sinks, %.1f..%.1f -> %.1f..%.1f ps" $round \
                 [$head getName] [llength $sinks] $low $high $new_low $new_high]
@@ -385,6 +281,5 @@ foreach clock [lsort -unique [lmap group $cb_groups {lindex $group 0}]] {
         set target [expr {$high - 12.0}]
     }
 }
-puts "clock balance: $cb_delays delay buffers added"
 puts [format "clock balance: %d group sizings, %d cells changed, slew kept under %.1f ps at the sinks and %.1f ps inside" \
     $cb_tuned $cb_changed $::cb_slew_limit $::cb_inner_limit]

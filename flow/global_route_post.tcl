@@ -4,15 +4,14 @@
 # their nets routed again, and setup and hold are repaired on the new
 # arrivals. That repair moves some clock cells off crowded rails, and routing
 # their nets again put a snapshot gate's subtree 20 ps later (run
-# clock-balance); the balance therefore runs a third time. The incremental
-# route starts before each balance, so that the nets of the cells it sizes
-# or moves, and of the delay buffers it adds, are routed again. The guides
-# for the detailed route are written anew.
+# clock-balance); the balance therefore runs a third time, and only the
+# nets of the cells that legalisation then moves are routed again. The
+# guides for the detailed route are written anew.
 
 proc tcc_balance_and_route {report} {
     estimate_parasitics -global_routing
-    global_route -start_incremental
     source [file join $::tcc_flow_dir clock_balance.tcl]
+    global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/$report
 }

@@ -69,8 +69,9 @@ in that session's first reading), with ``BUFx3`` to ``BUFx6f`` in front.
 The late end stays at the first snapshot gate's leaves. Sizing alone on
 routed wires had reached 38.5 ps on release-2 (trial ``clock-routed``).
 
-The change went into the flow (3a8d0c0) and release-7 runs the whole flow
-on it from a clean checkout.
+The change went into the flow (3a8d0c0), release-7 ran the whole flow on
+it from a clean checkout, and it was taken out again: on release-7's
+routed wires the skew was 46.7 ps before the ECO (``2026-12-25-release-7.rst``).
 
 Trial on release-6's global-route wires
 ---------------------------------------

@@ -252,6 +252,15 @@ the first column. Figures are at SS unless a row says otherwise.
        late) and the balance with delay buffers in front of early groups:
        34.5 to 22.5 ps on release-6's routed wires, 26.0 to 19.0 ps on its
        global-route wires. Leaf groups inside gates: 23.3 ps, not kept.
+   * - `release-7 <2026-12-25-release-7.rst>`_
+     - 2026-12-25
+     - 3a8d0c0
+     - ``make signoff`` from a clean clone with the delay buffers: skew on
+       global-route wires 19.8 ps (release-6 25.6), but 46.7 ps on the
+       routed wires before the ECO (37.7), setup at SS +10.9 ps, 45 ECO
+       endpoints; the ECO's route stood at 2,285 violations at its sixth
+       iteration. The change was taken out; release-6 stays the signed-off
+       run.
 
 ``place.png`` is generated: ``make place`` draws it from the placed DEF with
 ``flow/picture.tcl`` into ``build/flow/place.png``, and the copy here is from

@@ -11,8 +11,8 @@ configuration ring (`ring_clk`, 10 ns).
 
 ![Routed layout](runs/final.png)
 
-The picture is the last four-lane layout to reach the final stage, run
-`release-2`: the eight bank macros at the north and south edges of the west
+The picture is the final layout of run `release-6`, the one signed off:
+the eight bank macros at the north and south edges of the west
 column, the record and accumulator stores in the south-east quarter, the
 supply straps, and the cut-away notch. `runs/place_units.png` shows the
 four-lane placement with each cell coloured by its unit (run
@@ -85,6 +85,8 @@ sign-off. Its four-lane runs:
 * `release-5` (d8d98ed) was stopped in synthesis; `release-6` (807c56d),
   with the ECO cutting the nets that pass its markers too (`eco-guides`),
   passed sign-off in 3 h 1 min.
+* `release-7` (3a8d0c0, delay buffers in the clock balance) made the
+  routed skew worse and was stopped in its ECO; the change is taken out.
 
 Our own checks on release-6: floorplan, final, xcheck pass; the clock
 check fails the tree's 30 ps skew bound (34.5 ps at SS, 43.0 ps at FF),
@@ -96,9 +98,15 @@ chains, 22,170 flip-flops, 0 errors; `scan-routed` in the run record).
 `make signoff` exits non-zero while any own check fails, so it does on
 release-6's layout for the clock check.
 
-Open: our own clock-skew bound (a change to the tree: split the first
-snapshot gate's late branch, a delay cell in front of each register
-file's clock buffer). The hand-off views are written and checked from
+Open: our own clock-skew bound. `release-7` (3a8d0c0) put delay buffers
+in front of the clock groups that sizing leaves early: the skew on
+global-route wires fell from 25.6 to 19.8 ps, but the detailed route made
+another gate's trunk 17 ps later and the routed skew read 46.7 ps before
+the ECO (release-6: 37.7 ps), with 10 ps less setup slack at SS and twice
+the ECO endpoints; the change was taken out again and release-6 stays the
+signed-off run (`runs/2026-12-25-release-7.rst`). What is left is a
+balance on the routed wires inside the ECO, where the trial on release-6's
+routed wires reached 22.5 ps (`clock-delay`). The hand-off views are written and checked from
 release-6's final layout (integration notes, Hand-off state); the rest of
 the hand-off is not done.
 
@@ -116,8 +124,9 @@ ECO's route re-lays clock nets near its edits and can move a subtree's arrival b
 `eco-corner-1` and `-2`, hold at FF -1.5 and -4.6 ps), so a change near
 the trunks could read worse than release-6; the clock balance adds about
 17 minutes to the global-route stage, and on the routed wires the tree's
-skew is 34.5 ps at SS, which sizing alone cannot close (trial
-`clock-routed`).
+skew is 34.5 ps at SS, which neither sizing alone on the routed wires
+(trial `clock-routed`) nor delay buffers on global-route wires
+(`release-7`) closes.
 
 The TCC is one flat level, so flat timing across a hierarchy does not apply.
 
