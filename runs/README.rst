@@ -258,9 +258,9 @@ the first column. Figures are at SS unless a row says otherwise.
      - ``make signoff`` from a clean clone with the delay buffers: skew on
        global-route wires 19.8 ps (release-6 25.6), but 46.7 ps on the
        routed wires before the ECO (37.7), setup at SS +10.9 ps, 45 ECO
-       endpoints; the ECO's route stood at 2,285 violations at its sixth
-       iteration. The change was taken out; release-6 stays the signed-off
-       run.
+       endpoints; the ECO's route stalled near 2,232 violations and the
+       run was stopped. The change was taken out; release-6 stays the
+       signed-off run.
 
 ``place.png`` is generated: ``make place`` draws it from the placed DEF with
 ``flow/picture.tcl`` into ``build/flow/place.png``, and the copy here is from
