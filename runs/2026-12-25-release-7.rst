@@ -59,7 +59,7 @@ a pin without access (``u_lanes.g_column[0].front[14]`` and
 ``u_accum.g_entry[34].snap_value[3]``, both ``SE``) and went again with the
 nets near them cut; on the third try it came down from 10,392 violations
 only to 2,232 after nine iterations, like trial ``eco-12``'s route that
-stalled near 1,950, and the run was stopped there at 04:15, 3 h 51 min
+stalled near 1,950, and the run was stopped there at 04:15, 2 h 50 min
 after its start (release-6's ECO route: 4,854 to 5).
 
 Decision
