@@ -261,6 +261,12 @@ the first column. Figures are at SS unless a row says otherwise.
        endpoints; the ECO's route stalled near 2,232 violations and the
        run was stopped. The change was taken out; release-6 stays the
        signed-off run.
+   * - `eco-clock <2026-12-25-eco-clock.rst>`_
+     - 2026-12-25
+     - a copy of the ECO script with the balance of 3a8d0c0, on release-6's routed design
+     - The balance on the routed wires before the ECO's route: 38.2 to
+       26.2 ps at SS, 139 delay buffers, 2,111 cells changed, 52 min. The
+       copy stopped on an error of its own before routing; not routed.
 
 ``place.png`` is generated: ``make place`` draws it from the placed DEF with
 ``flow/picture.tcl`` into ``build/flow/place.png``, and the copy here is from

@@ -105,8 +105,10 @@ another gate's trunk 17 ps later and the routed skew read 46.7 ps before
 the ECO (release-6: 37.7 ps), with 10 ps less setup slack at SS and twice
 the ECO endpoints; the change was taken out again and release-6 stays the
 signed-off run (`runs/2026-12-25-release-7.rst`). What is left is a
-balance on the routed wires inside the ECO, where the trial on release-6's
-routed wires reached 22.5 ps (`clock-delay`). The hand-off views are written and checked from
+balance on the routed wires inside the ECO: on release-6's routed wires
+it reached 22.5 ps at SS alone (`clock-delay`) and 26.2 ps with both
+corners loaded (`eco-clock`, 2,111 clock cells changed), but no such ECO
+has been routed yet. The hand-off views are written and checked from
 release-6's final layout (integration notes, Hand-off state); the rest of
 the hand-off is not done.
 
