@@ -3,7 +3,7 @@
 # judge a layout. tools.mk includes this file at its end.
 
 CTS_HOOKS := flow/cts_detach.tcl flow/cts_repair.tcl
-ROUTE_SCRIPTS := $(CTS_HOOKS) flow/global_route.tcl flow/global_route_post.tcl flow/clock_balance.tcl flow/detail_route.tcl flow/eco_select.tcl flow/eco.tcl flow/clock_trim.tcl flow/routed_db.tcl flow/report_final.tcl \
+ROUTE_SCRIPTS := $(CTS_HOOKS) flow/global_route.tcl flow/global_route_post.tcl flow/clock_balance.tcl flow/detail_route.tcl flow/eco_select.tcl flow/eco.tcl flow/routed_db.tcl flow/report_final.tcl \
 	flow/clock_report.tcl flow/views.tcl flow/final_timing.tcl flow/via_resistance.tcl
 
 # No stage up to placement reads these, so they stay out of its stamps.
@@ -97,21 +97,13 @@ eco: $(RESULTS)/5_2_eco.def
 # tenth iteration (trial eco-12, stopped).
 ECO_HOLD_MARGIN := 8
 
-# The clock trim on the routed wires (flow/clock_trim.tcl) aims every sink
-# into a window this wide at SS and at FF, 3 ps inside the tree's 30 ps
-# bound for the route of the trimmed cells' nets, and undoes a trim that
-# takes the paths a group launches under this much setup at SS.
-CLOCK_TRIM_WINDOW := 27
-CLOCK_TRIM_SETUP_FLOOR := 10
-
 ECO_ENV = ECO_ODB=$(RESULTS)/5_2_route_drt.odb ECO_LIBS_SS='$(TCC_LIBS)' ECO_LIBS_FF='$(subst _SS_,_FF_,$(TCC_LIBS))' \
 	ECO_SDC=constraints/tcc_flow.sdc ECO_SPEF=$(RESULTS)/5_2_eco_select.spef \
-	ECO_ENDPOINTS=$(REPORTS)/5_2_eco_endpoints.txt ECO_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_MARKERS=$(REPORTS)/5_route_drc.rpt \
-	CLOCK_TRIM_WINDOW=$(CLOCK_TRIM_WINDOW) CLOCK_TRIM_SETUP_FLOOR=$(CLOCK_TRIM_SETUP_FLOOR)
+	ECO_ENDPOINTS=$(REPORTS)/5_2_eco_endpoints.txt ECO_MARGIN=$(ECO_HOLD_MARGIN) ECO_ROUTE_MARKERS=$(REPORTS)/5_route_drc.rpt
 
-$(FLOW_DIR)/eco.sha256: STAMP_INPUTS = $(RESULTS)/5_2_route.def $(REPORTS)/5_route_drc.rpt flow/config.mk flow/eco_select.tcl flow/eco.tcl flow/clock_trim.tcl flow/via_resistance.tcl $(CONSTRAINTS)
+$(FLOW_DIR)/eco.sha256: STAMP_INPUTS = $(RESULTS)/5_2_route.def $(REPORTS)/5_route_drc.rpt flow/config.mk flow/eco_select.tcl flow/eco.tcl flow/via_resistance.tcl $(CONSTRAINTS)
 # private: a stage before the ECO does not take the setting into its stamp
-$(FLOW_DIR)/eco.sha256: private STAMP_VALUES = margin $(ECO_HOLD_MARGIN) trim $(CLOCK_TRIM_WINDOW) $(CLOCK_TRIM_SETUP_FLOOR)
+$(FLOW_DIR)/eco.sha256: private STAMP_VALUES = margin $(ECO_HOLD_MARGIN)
 $(FLOW_DIR)/eco.sha256: $(RESULTS)/5_2_route.def
 
 $(RESULTS)/5_2_eco.def: $(FLOW_DIR)/eco.sha256
