@@ -93,6 +93,14 @@ proc read_markers {path} {
 set markers [read_markers $::env(ECO_ROUTE_MARKERS)]
 puts $report "markers left by the detailed route: [llength $markers]"
 
+if {![llength $endpoints] && ![llength $markers]} {
+    puts $report "markers left after the ECO: 0, of which against the notch's obstruction alone: 0"
+    close $report
+    file copy -force $::env(ECO_DEF) $::env(ECO_OUT)
+    puts "eco: finished"
+    exit
+}
+
 proc slack_at {pin delay corner} {
     set paths [find_timing_paths -to $pin -path_delay $delay -corner $corner -group_path_count 1]
     if {![llength $paths]} {
@@ -101,8 +109,7 @@ proc slack_at {pin delay corner} {
     get_property [lindex $paths 0] slack
 }
 
-# Cells in place now stay where they are; only the new buffers and the
-# clock cells that the trim changes move.
+# Cells in place now stay where they are; only the new buffers move.
 set statuses [dict create]
 foreach inst [$block getInsts] {
     dict set statuses [$inst getName] [$inst getPlacementStatus]
@@ -111,43 +118,6 @@ foreach inst [$block getInsts] {
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.05
 global_route -start_incremental
-
-# The clock tree is trimmed on the routed wires first (flow/clock_trim.tcl):
-# the groups of sinks that lie outside the window of either corner are
-# sized, or get delay buffers, here; the changed cells are legalised with
-# the hold buffers and their nets routed again. The hold endpoints are then
-# found again on the trimmed tree, since a group that comes later has less
-# hold at its inputs.
-source [file join [file dirname [info script]] clock_trim.tcl]
-if {[dict size $::ct_changed]} {
-    foreach name [dict keys $::ct_changed] {
-        dict unset statuses $name
-    }
-    set listed [llength $endpoints]
-    set endpoints {}
-    foreach path [find_timing_paths -path_delay min -corner FF -group_path_count 100000 \
-            -endpoint_path_count 1 -slack_max $margin] {
-        set pin [get_property $path endpoint]
-        lappend endpoints [list [get_full_name $pin] [get_property $path slack] [slack_at $pin max SS]]
-    }
-    puts $report [format "clock trim: %d cells changed; endpoints under %.1f ps of hold at FF after it: %d (%d before)" \
-        [dict size $::ct_changed] $margin [llength $endpoints] $listed]
-    if {[llength $endpoints] > 1500} {
-        error "eco: [llength $endpoints] hold endpoints under the margin after the clock trim, too many for an ECO"
-    }
-} else {
-    puts $report "clock trim: no cell changed"
-}
-flush $report
-
-if {![llength $endpoints] && ![llength $markers] && ![dict size $::ct_changed]} {
-    puts $report "markers left after the ECO: 0, of which against the notch's obstruction alone: 0"
-    close $report
-    file copy -force $::env(ECO_DEF) $::env(ECO_OUT)
-    puts "eco: finished"
-    exit
-}
-
 set touched [dict create]
 set count 0
 set skipped 0
@@ -184,16 +154,6 @@ foreach entry $endpoints {
 }
 puts $report "buffers added: $count, endpoints left for their setup slack: $skipped"
 flush $report
-
-# the nets of the trimmed clock cells lose their wires
-foreach name [dict keys $::ct_changed] {
-    foreach iterm [[$block findInst $name] getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] 1
-        }
-    }
-}
 
 foreach inst [$block getInsts] {
     if {[dict exists $statuses [$inst getName]]} {
@@ -276,7 +236,7 @@ proc nets_in {area} {
 }
 set nearby [dict create]
 foreach inst [$block getInsts] {
-    if {[string match eco_hold_buf_* [$inst getName]] || [dict exists $::ct_changed [$inst getName]]} {
+    if {[string match eco_hold_buf_* [$inst getName]]} {
         foreach name [nets_near [$inst getBBox]] {
             dict set nearby $name 1
         }
