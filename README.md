@@ -98,17 +98,24 @@ chains, 22,170 flip-flops, 0 errors; `scan-routed` in the run record).
 `make signoff` exits non-zero while any own check fails, so it does on
 release-6's layout for the clock check.
 
-Open: our own clock-skew bound. `release-7` (3a8d0c0) put delay buffers
-in front of the clock groups that sizing leaves early: the skew on
-global-route wires fell from 25.6 to 19.8 ps, but the detailed route made
-another gate's trunk 17 ps later and the routed skew read 46.7 ps before
-the ECO (release-6: 37.7 ps), with 10 ps less setup slack at SS and twice
-the ECO endpoints; the change was taken out again and release-6 stays the
-signed-off run (`runs/2026-12-25-release-7.rst`). What is left is a
-balance on the routed wires inside the ECO: on release-6's routed wires
-it reached 22.5 ps at SS alone (`clock-delay`) and 26.2 ps with both
-corners loaded (`eco-clock`, 2,111 clock cells changed), but no such ECO
-has been routed yet. The hand-off views are written and checked from
+Open: our own clock-skew bound, at both corners. `release-7` (3a8d0c0)
+put delay buffers in front of the clock groups that sizing leaves early:
+the skew on global-route wires fell from 25.6 to 19.8 ps, but the routed
+skew read 46.7 ps before the ECO, and the change was taken out again
+(`release-7`). Run `clock-corners` then read both corners at each stage of
+release-6: 25.4 ps at SS and 34.0 ps at FF on global-route wires, 38.2
+and 47.1 ps on the routed wires before the ECO. At FF the accumulator's
+snapshot and live subtrees come 10 to 15 ps after the rest, because more
+of their delay lies in the wire of their long trunks, which does not
+shrink at FF as a cell's delay does; a balance or trim that sizes cells at
+SS cannot close FF. Routing the clock nets on M6 and M7 alone took the
+spread at FF on global-route wires from 34.0 to 29.4 ps, but the detailed
+route then laid some live gates' trunks long (56.2 ps at SS and 54.3 ps
+at FF before the ECO, trial `gr-m67`);
+a trim on the routed wires at both corners inside the ECO reached 27.1 ps
+at SS but left 37.8 ps at FF before routing, and its route stalled at 782
+markers round the hub (trial `trim-route`). Neither is in the flow, which
+is release-6's. The hand-off views are written and checked from
 release-6's final layout (integration notes, Hand-off state); the rest of
 the hand-off is not done.
 
@@ -126,9 +133,10 @@ ECO's route re-lays clock nets near its edits and can move a subtree's arrival b
 `eco-corner-1` and `-2`, hold at FF -1.5 and -4.6 ps), so a change near
 the trunks could read worse than release-6; the clock balance adds about
 17 minutes to the global-route stage, and on the routed wires the tree's
-skew is 34.5 ps at SS, which neither sizing alone on the routed wires
-(trial `clock-routed`) nor delay buffers on global-route wires
-(`release-7`) closes.
+skew is 34.5 ps at SS and 43.0 ps at FF, which neither sizing alone on the
+routed wires (trial `clock-routed`), delay buffers on global-route wires
+(`release-7`) nor a trim on the routed wires at both corners
+(`clock-corners`) closes.
 
 The TCC is one flat level, so flat timing across a hierarchy does not apply.
 
