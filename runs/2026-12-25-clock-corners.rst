@@ -5,7 +5,7 @@ Our own clock check bounds the spread of insertion delay over every
 register and register-file clock pin by the tree's 30 ps at SS and at FF.
 On release-6's final layout it reads 34.5 ps at SS and 43.0 ps at FF (run
 record release-6). The work before this run aimed at SS alone; this run
-reads both corners at each stage of release-6 and tries three changes.
+reads both corners at each stage of release-6 and tries five changes.
 
 Every figure below comes from release-6's own data (807c56d, build of the
 release run) unless a row names a trial. Arrivals are the late arrival of
@@ -84,13 +84,29 @@ release-6 (clock nets on M4 to M7)              25.4 ps         34.0 ps
 gr-m67: clock nets on M6 and M7                 28.0 ps         29.4 ps
 gr-ndr: as gr-m67, and the tree's upper half    29.6 ps         38.7 ps
 with a non-default rule
+gr-d30: the tree built with at most 30 um       38.7 ps         26.6 ps
+between two of its cells
+gr-d20: as gr-d30, at most 20 um                58.5 ps         not read
+                                                (stopped)
 =============================================  ==============  ==============
 
 M6 and M7 have 12 ohm/um against M4's and M5's 19 to 20, so the trunks'
 wire delay drops: in gr-m67 the median insertion came about 10 ps earlier
 and the FF spread 4.6 ps smaller, the SS spread 2.6 ps larger, with no
 overflow after the second route. gr-ndr changed the tree itself (the rule applies from the tree's
-build) and was worse at both corners; not kept. Whether gr-m67 keeps its
+build) and was worse at both corners; not kept.
+
+gr-d30 and gr-d20 rebuilt the tree from the placement (the clock tree
+stage and the global-route stage) with the tree's own limit on the wire
+between two of its cells, so that no trunk runs long without a buffer.
+gr-d30 made 3,342 clock buffers against release-6's 2,726 and put the
+median insertion at 568 ps at SS (release-6: about 460 ps). Its spread at
+FF fell to 26.6 ps, as the share of wire in the gated subtrees fell, but
+at SS it rose to 38.7 ps, and its second global route left five edges
+over the adjusted capacity (each with free tracks). gr-d20 came out at
+705 to 763 ps in its second balance and was stopped there. Neither is kept; gr-d30
+shows that buffering the trunks closes FF, and that the balance at SS alone
+does not then hold SS. Whether gr-m67 keeps its
 gain through the detailed route is in `gr-m67 routed`_ below.
 
 The trim on the routed wires
@@ -200,10 +216,12 @@ Both corners are set by the accumulator's gated subtrees: their trunks
 from the hub to registers spread over 150 um carry more wire delay than the
 rest of the tree, so they separate at FF, and the detailed route lengthens
 some of them by 15 ps or more after any balance. Sizing, delay buffers
-and routing layers moved the figures but closed neither corner. What the
-data points to next is the structure of those subtrees: buffers along
-their long trunks, or their leaves clustered so that no trunk runs out
-and back (the first snapshot gate's detour), so that their share of wire
-matches the rest's; judged at global route at both corners, then routed.
-A trim after the route would then have little to do and should change
-only cells whose nets it can route again outside the hub.
+and routing layers moved the figures but closed neither corner. A tree
+with buffers along its long trunks (gr-d30) brought FF within the bound at
+global route (26.6 ps) but cost 110 ps of insertion and left SS at 38.7
+ps, because the balance reads SS alone. What the data points to next is a
+tree whose trunks are buffered only where they are long (the gated
+subtrees, the first snapshot gate's detour), balanced at both corners on
+global-route wires, then routed; a trim after the route would then have
+little to do and should change only cells whose nets it can route again
+outside the hub.

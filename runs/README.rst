@@ -269,15 +269,18 @@ the first column. Figures are at SS unless a row says otherwise.
        copy stopped on an error of its own before routing; not routed.
    * - `clock-corners <2026-12-25-clock-corners.rst>`_
      - 2026-12-25
-     - release-6's databases; trials gr-m67, gr-ndr (global route) and
-       trim-1, trim-2, trim-route (b68247b, taken out in 24e5dbb)
+     - release-6's databases; trials gr-m67, gr-ndr, gr-d30, gr-d20 (global
+       route) and trim-1, trim-2, trim-route (b68247b, taken out in
+       24e5dbb)
      - Both corners at each stage of release-6: 25.4 / 34.0 ps (SS / FF)
        on global-route wires, 38.2 / 47.1 ps routed before the ECO, 34.5 /
        43.0 ps final. At FF the accumulator's snapshot and live subtrees
        come 10 to 15 ps late: their delay is more in wire. Clock nets on M6
-       and M7: 28.0 / 29.4 ps at global route, 56.2 / 54.3 ps routed. A trim on the routed wires
-       at both corners: 27.1 / 37.8 ps before routing, its route stalled at
-       782 markers round the hub; taken out.
+       and M7: 28.0 / 29.4 ps at global route, 56.2 / 54.3 ps routed.
+       Trunks buffered every 30 um: 38.7 / 26.6 ps at global route, 110 ps
+       more insertion. A trim on the routed wires at both corners: 27.1 /
+       37.8 ps before routing, its route stalled at 782 markers round the
+       hub; taken out.
 
 ``place.png`` is generated: ``make place`` draws it from the placed DEF with
 ``flow/picture.tcl`` into ``build/flow/place.png``, and the copy here is from

@@ -111,10 +111,12 @@ shrink at FF as a cell's delay does; a balance or trim that sizes cells at
 SS cannot close FF. Routing the clock nets on M6 and M7 alone took the
 spread at FF on global-route wires from 34.0 to 29.4 ps, but the detailed
 route then laid some live gates' trunks long (56.2 ps at SS and 54.3 ps
-at FF before the ECO, trial `gr-m67`);
+at FF before the ECO, trial `gr-m67`); a tree with buffers every 30 um
+along its trunks brought FF to 26.6 ps on global-route wires but SS to
+38.7 ps, with 110 ps more insertion (trial `gr-d30`);
 a trim on the routed wires at both corners inside the ECO reached 27.1 ps
 at SS but left 37.8 ps at FF before routing, and its route stalled at 782
-markers round the hub (trial `trim-route`). Neither is in the flow, which
+markers round the hub (trial `trim-route`). None of these is in the flow, which
 is release-6's. The hand-off views are written and checked from
 release-6's final layout (integration notes, Hand-off state); the rest of
 the hand-off is not done.
