@@ -209,6 +209,14 @@ with two layers for the clock lays some trunks much longer than their
 guides suggest; the trial was stopped before its ECO, and M6 and M7 alone
 are not kept.
 
+A probe of the place-and-route tool's own repair of a standing tree, which
+routes and extracts again by itself, was started on release-6's routed
+DEF with both corners loaded. Its extraction refused the DEF from before
+the ECO (the M3 short at the inner corner), and on the DEF after the ECO
+the probe's script set no routing layers, so its route used every layer up
+to the pad layer; it was stopped after its first iterations and not
+judged.
+
 What is left
 ------------
 
