@@ -281,6 +281,15 @@ the first column. Figures are at SS unless a row says otherwise.
        more insertion. A trim on the routed wires at both corners: 27.1 /
        37.8 ps before routing, its route stalled at 782 markers round the
        hub; taken out.
+   * - `clock-two-corner <2026-12-25-clock-two-corner.rst>`_
+     - 2026-12-25
+     - release-6's placement; trials with gate copies, branch groups at SS,
+       and branch groups at both corners (kept in 1837ae6)
+     - At global route, SS / FF: gate copies made by the tree builder 42.5
+       / 30.3 ps; branch groups balanced at SS 19.0 / 31.6 ps; branch
+       groups balanced at both corners 23.8 / 22.6 ps (release-6 25.4 /
+       34.0). The fast corner's early arrival in the flow's session follows
+       its late arrival with slope 0.750 and 0.92 ps residual. Not routed.
 
 ``place.png`` is generated: ``make place`` draws it from the placed DEF with
 ``flow/picture.tcl`` into ``build/flow/place.png``, and the copy here is from
