@@ -98,9 +98,55 @@ ten register-file groups and moved three of them later at SS, by 0.9 to 1.5
 ps; the cost at FF holds the others. That pass read 16.9 ps at SS and 15.5 ps in early arrival
 at FF.
 
-Not yet known
--------------
+release-8 and a fourth pass
+---------------------------
 
-No trial here was routed. Routing moved each sink by -15.8 to +7.7 ps at SS
-and -9.7 to +10.5 ps at FF on release-6, and the own check judges the final
-layout.
+release-8 (1837ae6, ``make signoff SIGNOFF_RUN_ARGS=--record`` from a clean
+clone) ran the kept balance from synthesis. Its third pass in the
+global-route stage sized 827 cells and ended at 15.5 ps at SS and 14.2 ps
+in early arrival at FF; the incremental global route of those cells' nets
+then put about 200 sinks under four leaves in the hub (below snapshot gate
+net ``u_accum__04381_`` and live gate net ``u_accum__04214_``) up to 16 ps
+later, and the stage's database read 31.3 ps at SS (460.7..492.0 ps) and
+20.0 ps at FF (252.3..272.3 ps). On that database a fourth pass of the
+balance, with its incremental route, in a session of its own, sized 168
+cells and gave 13.3 ps at SS (460.7..474.0 ps) and 20.0 ps at FF
+(252.6..272.6 ps). The flow now runs that fourth pass (326dd85), and
+release-8 was stopped in its detailed route.
+
+Routed
+------
+
+Read on the routed DEF before the ECO, extracted by OpenROAD with the
+platform's via resistances (the reading script of run clock-corners):
+
+=========================================  ===============  ===============
+core_clk, routed before the ECO            SS               FF
+=========================================  ===============  ===============
+release-6                                  439.1..477.3     236.0..283.1
+                                           (38.2 ps)        (47.1 ps)
+branch groups at SS (trial, from its       440.5..471.6     238.8..279.7
+global route of 19.0 / 31.6 ps)            (31.1 ps)        (40.9 ps)
+release-9 (326dd85, from its global        442.2..485.4     244.8..282.3
+route of 15.9 / 20.3 ps)                   (43.2 ps)        (37.5 ps)
+=========================================  ===============  ===============
+
+From global route to routed wires the sinks of release-9 moved -20.4 to
++17.4 ps at SS and -12.2 to +18.6 ps at FF. The latest sinks at both
+corners are the 16 registers below one live gate (entry 43): the net from
+its subtree's first buffer ``clkbuf_0_u_accum__04160_`` (BUFx10, four
+loads, 31.4 fF, 60.4 ps slew) to the leaf ``clkbuf_leaf_2_u_accum__04160_``
+takes 90.3 ps at SS with the leaf, and these sinks came 17.1 to 18.6 ps
+later than at global route. The earliest at SS are register files (442.2
+ps), at FF registers of the second sharing unit and of the ingest unit.
+The best 30 ps window holds all but 36 of the 22,095 sinks at SS and all
+but 86 at FF. The branch-group trial's build went on into its ECO,
+which was stopped unfinished; it gave no other figure.
+
+What this leaves
+----------------
+
+The balance on global-route wires now holds both corners to 16 to 20 ps,
+and the detailed route then adds up to 18 ps at a few subtrees, most at
+one live gate's trunk. A fix after the route has to move few sinks: the
+36 at SS and 86 at FF outside the best window of release-9.

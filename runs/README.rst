@@ -290,6 +290,14 @@ the first column. Figures are at SS unless a row says otherwise.
        groups balanced at both corners 23.8 / 22.6 ps (release-6 25.4 /
        34.0). The fast corner's early arrival in the flow's session follows
        its late arrival with slope 0.750 and 0.92 ps residual. Not routed.
+   * - release-8 (in `clock-two-corner <2026-12-25-clock-two-corner.rst>`_)
+     - 2026-12-25
+     - 1837ae6
+     - ``make signoff`` from a clean clone with the two-corner balance.
+       The incremental route after its third clock balance put about 200
+       sinks in the hub up to 16 ps late: 31.3 ps at SS and 20.0 ps at FF
+       on global-route wires. A fourth pass on its database gave 13.3 /
+       20.0 ps; stopped in its detailed route for release-9.
 
 ``place.png`` is generated: ``make place`` draws it from the placed DEF with
 ``flow/picture.tcl`` into ``build/flow/place.png``, and the copy here is from
