@@ -1,35 +1,21 @@
 # Clock balance on global-route wires. Sourced by the global-route hook
-# after a first global route, with the wires estimated from its guides, and
-# again after the repairs that follow it.
+# after a first global route, with the wires estimated from its guides.
 #
 # The tree is built and balanced on placement estimates. On global-route
 # wires the gated subtrees of the accumulator (the live and snapshot gates)
 # came out about 25 ps after the rest of core_clk, because their trunk nets
-# carried up to 37% more capacitance than estimated (run clock-balance). A
-# balance at SS alone then left these subtrees 10 to 15 ps late at FF, where
-# the wire of their long trunks keeps more of its delay than cells do (run
-# clock-corners). The balance therefore sizes cells against both corners.
-#
-# Groups, each sized as a whole: every tree cell above the clock gates, with
-# all the sinks below it through gates too (the largest first, and only
-# where its sinks lie wholly on one side of the aim at some corner); each
-# clock gate with its subtree; each register file's clock buffer, with the
-# small buffer in front of it where there is one; and each leaf buffer that
-# clocks flip-flops with no gate between. A group whose sinks lie off the
-# aim by more than CLOCK_BALANCE_TOLERANCE ps at either corner is sized
-# again, cell by cell from its head down, keeping the size that brings its
-# earliest and latest sink nearest the aim at the worse of the two corners,
-# in two passes. The aim is the clock's median arrival at each corner; the
-# register files aim CLOCK_BALANCE_MACRO_OFFSET ps later at SS, because the
-# detailed route brought their clock pins 5.5 to 13.8 ps earlier than global
-# route had (run clock-corners). The session holds both corners: a pin's
-# late arrival is the slow corner's and its early arrival the fast corner's
-# (with the early derate, run clock-two-corner), which stands in for the
-# fast corner's late arrival. No size is taken that raises the slew at a
-# sink above the largest slew at any clock sink before the balance, or at a
-# tree cell's input above the largest such slew before. Cells keep their
-# threshold-voltage flavour. The hook is sourced inside a procedure, so the
-# pin table that the procedures share is global.
+# carried up to 37% more capacitance than estimated (run clock-balance). Each
+# clock gate drives a subtree of its own, and a cell's size inside that
+# subtree moves only the sinks below the gate. Each subtree whose sinks lie
+# off the median arrival by more than CLOCK_BALANCE_TOLERANCE ps is therefore
+# sized again, cell by cell from the gate down (the gate itself, then each
+# tree buffer), keeping the size that brings the subtree's earliest and
+# latest sink nearest the median, in three passes. The register files' own
+# clock buffers are sized the same way. No size is taken that raises the
+# slew at a sink above the largest slew at any clock sink before the
+# balance, or at a tree cell's input above the largest such slew before.
+# Cells keep their threshold-voltage flavour. The hook is sourced inside a
+# procedure, so the pin table that the procedures share is global.
 
 proc cb_is_tree_cell {inst} {
     regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]
@@ -106,38 +92,24 @@ proc cb_slew {pins} {
     tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max_rise}]
 }
 
-# The fast corner's arrival: the early one, which in this session is the
-# fast corner's (the slow corner's late one is arrival_max_rise).
-proc cb_range_fast {sinks} {
-    set arrivals [lmap pin $sinks {get_property $pin arrival_min_rise}]
-    list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
-}
-
-# The cost of a group: its worst distance from the target at either corner.
 proc cb_cost {sinks target} {
-    lassign $target slow fast
     lassign [cb_range $sinks] low high
-    lassign [cb_range_fast $sinks] fast_low fast_high
-    expr {max($high - $slow, $slow - $low, $fast_high - $fast, $fast - $fast_low)}
+    expr {max($high - $target, $target - $low)}
 }
 
 # the arrival spread of one clock's sinks
 proc cb_spread {clock} {
     global cb_pins
     set arrivals {}
-    set fast {}
     foreach pin [dict values $cb_pins] {
         set clocks [get_property $pin clocks]
         if {[llength $clocks] == 1 && [get_name [lindex $clocks 0]] eq $clock} {
             lappend arrivals [get_property $pin arrival_max_rise]
-            lappend fast [get_property $pin arrival_min_rise]
         }
     }
     set arrivals [lsort -real $arrivals]
-    set fast [lsort -real $fast]
-    set middle [expr {[llength $arrivals] / 2}]
     list [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] \
-        [lindex $arrivals $middle] [lindex $fast 0] [lindex $fast end] [lindex $fast $middle]
+        [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 }
 
 set cb_block [ord::get_db_block]
@@ -183,9 +155,6 @@ foreach inst [$cb_block getInsts] {
             }
         }
         set group [cb_group $inst $sinks $knobs $cells]
-        if {[llength $group]} {
-            lappend group macro
-        }
     } else {
         continue
     }
@@ -224,80 +193,6 @@ foreach inst [$cb_block getInsts] {
         }
     }
 }
-
-# Branch groups: each tree cell above the gates, with every sink below it
-# through gates too, so that a branch whose sinks all come late or early can
-# be sized as a whole. They go first, the largest first.
-proc cb_subtree_all {net} {
-    global cb_pins
-    set sinks {}
-    set loads {}
-    set first 1
-    set pending [list $net]
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set name "[$inst getName]/[[$iterm getMTerm] getName]"
-            if {[cb_is_tree_cell $inst] || [string match ICG* [[$inst getMaster] getName]]} {
-                if {$first} {
-                    set load [get_pins -quiet $name]
-                    if {$load ne ""} {
-                        lappend loads $load
-                    }
-                }
-                if {[cb_is_tree_cell $inst]} {
-                    set out [cb_output_net $inst]
-                } else {
-                    set out [[$inst findITerm GCLK] getNet]
-                }
-                if {$out ne "NULL"} {
-                    lappend pending $out
-                }
-                continue
-            }
-            if {[dict exists $cb_pins $name]} {
-                lappend sinks [dict get $cb_pins $name]
-            }
-        }
-        set first 0
-    }
-    list $sinks $loads
-}
-set cb_branches {}
-foreach inst [$cb_block getInsts] {
-    if {![cb_is_tree_cell $inst] || [dict exists $cb_inside [$inst getName]]} {
-        continue
-    }
-    set net [cb_output_net $inst]
-    if {$net eq "NULL"} {
-        continue
-    }
-    set branch 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ([cb_is_tree_cell [$iterm getInst]] || [string match ICG* [[[$iterm getInst] getMaster] getName]])} {
-            set branch 1
-        }
-    }
-    if {!$branch} {
-        continue
-    }
-    lassign [cb_subtree_all $net] sinks loads
-    if {[llength $sinks] < 2} {
-        continue
-    }
-    set clocks [lsort -unique [lmap pin $sinks {get_name [lindex [get_property $pin clocks] 0]}]]
-    if {[llength $clocks] != 1} {
-        continue
-    }
-    lappend cb_branches [list [llength $sinks] [list [lindex $clocks 0] $inst $sinks [list $inst] $loads 1]]
-}
-set cb_groups [concat [lmap entry [lsort -integer -decreasing -index 0 $cb_branches] {lindex $entry 1}] $cb_groups]
-puts "clock balance: [llength $cb_branches] branch groups"
 
 set ::cb_slew_limit 0
 set ::cb_inner_limit 0
@@ -353,51 +248,37 @@ proc cb_tune {sinks knobs watched target} {
     return $changed
 }
 
-# Round one aims every group at its clock's median arrival at each corner.
-# Groups that cannot come early enough stay late; round two then aims at the
-# latest arrival less 12 ps at SS and the latest early arrival less 9 ps at
-# FF, where these lie above the medians, so that the early groups follow.
+# Round one aims every group at its clock's median arrival. Groups that
+# cannot come early enough stay late; round two then aims at the latest
+# arrival less 12 ps, where it lies above the median, so that the early
+# groups follow them.
 set cb_changed 0
 set cb_tuned 0
 foreach clock [lsort -unique [lmap group $cb_groups {lindex $group 0}]] {
-    lassign [cb_spread $clock] count low high median fast_low fast_high fast_median
-    puts [format "clock balance: %s, %d sinks from %.1f to %.1f ps (%.1f ps), median %.1f ps; fast %.1f to %.1f ps (%.1f ps), median %.1f ps" \
-        $clock $count $low $high [expr {$high - $low}] $median $fast_low $fast_high [expr {$fast_high - $fast_low}] $fast_median]
-    set target [list $median $fast_median]
+    lassign [cb_spread $clock] count low high median
+    puts [format "clock balance: %s, %d sinks from %.1f to %.1f ps (%.1f ps), median %.1f ps" \
+        $clock $count $low $high [expr {$high - $low}] $median]
+    set target $median
     foreach round {1 2} {
         foreach group $cb_groups {
-            lassign $group group_clock head sinks knobs watched branch
-            set aim $target
-            if {$branch eq "macro"} {
-                set aim [list [expr {[lindex $target 0] + $::env(CLOCK_BALANCE_MACRO_OFFSET)}] [lindex $target 1]]
-            }
-            if {$group_clock ne $clock || [cb_cost $sinks $aim] <= $cb_tolerance} {
+            lassign $group group_clock head sinks knobs watched
+            if {$group_clock ne $clock || [cb_cost $sinks $target] <= $cb_tolerance} {
                 continue
-            }
-            if {$branch eq "1"} {
-                lassign [cb_range $sinks] low high
-                lassign [cb_range_fast $sinks] fast_low fast_high
-                if {($low <= [lindex $target 0] && $high >= [lindex $target 0])
-                    && ($fast_low <= [lindex $target 1] && $fast_high >= [lindex $target 1])} {
-                    continue
-                }
             }
             incr cb_tuned
             lassign [cb_range $sinks] low high
-            lassign [cb_range_fast $sinks] fast_low fast_high
-            incr cb_changed [cb_tune $sinks $knobs $watched $aim]
+            incr cb_changed [cb_tune $sinks $knobs $watched $target]
             lassign [cb_range $sinks] new_low new_high
-            lassign [cb_range_fast $sinks] new_fast_low new_fast_high
-            puts [format "clock balance: round %d, %s, %d sinks, %.1f..%.1f -> %.1f..%.1f ps, fast %.1f..%.1f -> %.1f..%.1f ps" $round \
-                [$head getName] [llength $sinks] $low $high $new_low $new_high $fast_low $fast_high $new_fast_low $new_fast_high]
+            puts [format "clock balance: round %d, %s, %d sinks, %.1f..%.1f -> %.1f..%.1f ps" $round \
+                [$head getName] [llength $sinks] $low $high $new_low $new_high]
         }
-        lassign [cb_spread $clock] count low high median fast_low fast_high
-        puts [format "clock balance: %s after round %d from %.1f to %.1f ps (%.1f ps), fast %.1f to %.1f ps (%.1f ps), aimed at %.1f and %.1f ps" \
-            $clock $round $low $high [expr {$high - $low}] $fast_low $fast_high [expr {$fast_high - $fast_low}] {*}$target]
-        if {$high - 12.0 <= [lindex $target 0] && $fast_high - 9.0 <= [lindex $target 1]} {
+        lassign [cb_spread $clock] count low high
+        puts [format "clock balance: %s after round %d from %.1f to %.1f ps (%.1f ps), aimed at %.1f ps" \
+            $clock $round $low $high [expr {$high - $low}] $target]
+        if {$high - 12.0 <= $target} {
             break
         }
-        set target [list [expr {max([lindex $target 0], $high - 12.0)}] [expr {max([lindex $target 1], $fast_high - 9.0)}]]
+        set target [expr {$high - 12.0}]
     }
 }
 puts [format "clock balance: %d group sizings, %d cells changed, slew kept under %.1f ps at the sinks and %.1f ps inside" \

@@ -70,14 +70,10 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TCC_ROOT)/flow/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TCC_ROOT)/flow/global_route_post.tcl
-# The global-route hook sizes every tree branch, clock-gate subtree and
-# register-file clock buffer whose sinks lie more than this many ps off the
-# median arrival of their clock at SS or at FF (flow/clock_balance.tcl).
+# The global-route hook sizes every clock-gate subtree and register-file
+# clock buffer whose sinks lie more than this many ps off the median arrival
+# of their clock (flow/clock_balance.tcl).
 export CLOCK_BALANCE_TOLERANCE = 5
-# The register files aim this many ps after the median at SS, since the
-# detailed route brought their clock pins 5.5 to 13.8 ps earlier than global
-# route had (run clock-corners).
-export CLOCK_BALANCE_MACRO_OFFSET = 8
 # After the balance, the flow's global route left one overflowing edge after
 # the platform's 30 rip-up rounds (run clock-balance); it gets up to 100.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 25 -verbose

@@ -5,12 +5,8 @@
 # arrivals. That repair moves some clock cells off crowded rails, and routing
 # their nets again put a snapshot gate's subtree 20 ps later (run
 # clock-balance); the balance therefore runs a third time, and only the
-# nets of the cells that legalisation then moves are routed again. With
-# branch groups at both corners the third pass sizes some 800 cells, and
-# routing their nets again put about 200 sinks under four leaves in the hub
-# up to 16 ps late at SS (release-8: 15.5 ps after the third pass, 31.3 ps
-# on the stage's database), so a fourth pass mends the groups that this
-# route moved. The guides for the detailed route are written anew.
+# nets of the cells that legalisation then moves are routed again. The
+# guides for the detailed route are written anew.
 
 proc tcc_balance_and_route {report} {
     estimate_parasitics -global_routing
@@ -29,7 +25,6 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_balance_repair.rpt
 
-tcc_balance_and_route congestion_post_third_balance.rpt
 tcc_balance_and_route congestion_post_last_balance.rpt
 check_placement
 
