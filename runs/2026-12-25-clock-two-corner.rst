@@ -4,9 +4,12 @@ clock-two-corner: the clock balance on global-route wires at both corners
 Run record clock-corners found that release-6's tree, balanced on
 global-route wires at SS alone, reads 25.4 ps at SS and 34.0 ps at FF at
 global route, and that the accumulator's snapshot and live subtrees come 10
-to 15 ps late at FF. This run tries four changes from release-6's placement
-and keeps one: the balance sizes tree branches above the clock gates as
-well, and judges every size at both corners.
+to 15 ps late at FF. This run tries four changes from release-6's placement.
+One, a balance that sizes tree branches above the clock gates as well and
+judges every size at both corners, went into the flow (1837ae6, 326dd85)
+and into release-8 and release-9, and was taken out again (5f7279b): its
+routed wires were not better than release-6's at SS, and release-9 had
+not reached sign-off when this record was written.
 
 Each trial copies release-6's build (807c56d) and redoes the stages from
 the one that changed, on six threads unless a row says otherwise.
@@ -88,7 +91,7 @@ spread, 28 sinks under one live gate's leaf (entry 73,
 incremental global route after the last pass; without them SS spans 18 ps.
 The global-route stage took 31.0 minutes (release-6 17.5), its setup WNS
 after repair read +9.8 ps (+17.8), and its hold repair inserted a like
-number of buffers. Kept (1837ae6).
+number of buffers. Put into the flow (1837ae6).
 
 The register files came 5.5 to 13.8 ps earlier at SS once routed than at
 global route on release-6 (run clock-corners), and formed the early end of
@@ -111,8 +114,25 @@ later, and the stage's database read 31.3 ps at SS (460.7..492.0 ps) and
 20.0 ps at FF (252.3..272.3 ps). On that database a fourth pass of the
 balance, with its incremental route, in a session of its own, sized 168
 cells and gave 13.3 ps at SS (460.7..474.0 ps) and 20.0 ps at FF
-(252.6..272.6 ps). The flow now runs that fourth pass (326dd85), and
+(252.6..272.6 ps). The flow then ran that fourth pass (326dd85), and
 release-8 was stopped in its detailed route.
+
+release-9
+---------
+
+``make signoff SIGNOFF_RUN_ARGS=--record`` from a clean clone of 326dd85,
+six threads, started at 12:54. Global route with four clock balances took
+25.8 minutes; its database reads 15.9 ps at SS (460.7..476.6 ps) and 20.3
+ps at FF (252.3..272.6 ps), the register files at 461.4 to 466.4 ps at SS
+(about 8 ps after the branch-group trial's). The detailed route ended at 14:41
+with 4 markers, as release-6's. Before the ECO, setup at SS read +5.0 ps
+(release-6 +20.9), hold at FF -6.3 ps at 37 endpoints under 8 ps. The
+ECO's route stopped twice on a scan-enable pin without an access point
+(entries 25 and 64), cut the nets near each, and its third try began at
+13,319 and 5,353 violations, against release-6's 5,517 and 1,172. At
+15:40 it was still routing; the run had not reached sign-off when this
+record was written, and its result is not recorded here. The flow's balance went back
+to release-6's (5f7279b).
 
 Routed
 ------
@@ -146,7 +166,7 @@ which was stopped unfinished; it gave no other figure.
 What this leaves
 ----------------
 
-The balance on global-route wires now holds both corners to 16 to 20 ps,
-and the detailed route then adds up to 18 ps at a few subtrees, most at
-one live gate's trunk. A fix after the route has to move few sinks: the
+The two-corner balance held both corners to 16 to 20 ps on global-route
+wires, and the detailed route then added up to 18 ps at a few subtrees,
+most at one live gate's trunk. A fix after the route has to move few sinks: the
 36 at SS and 86 at FF outside the best window of release-9.

@@ -284,7 +284,8 @@ the first column. Figures are at SS unless a row says otherwise.
    * - `clock-two-corner <2026-12-25-clock-two-corner.rst>`_
      - 2026-12-25
      - release-6's placement; trials with gate copies, branch groups at SS,
-       and branch groups at both corners (kept in 1837ae6)
+       and branch groups at both corners (in 1837ae6 and 326dd85, taken
+       out in 5f7279b)
      - At global route, SS / FF: gate copies made by the tree builder 42.5
        / 30.3 ps; branch groups balanced at SS 19.0 / 31.6 ps; branch
        groups balanced at both corners 23.8 / 22.6 ps (release-6 25.4 /
@@ -298,6 +299,15 @@ the first column. Figures are at SS unless a row says otherwise.
        sinks in the hub up to 16 ps late: 31.3 ps at SS and 20.0 ps at FF
        on global-route wires. A fourth pass on its database gave 13.3 /
        20.0 ps; stopped in its detailed route for release-9.
+   * - release-9 (in `clock-two-corner <2026-12-25-clock-two-corner.rst>`_)
+     - 2026-12-25
+     - 326dd85
+     - ``make signoff`` from a clean clone with the two-corner balance and
+       its fourth pass: 15.9 / 20.3 ps on global-route wires, 43.2 / 37.5
+       ps routed before the ECO (one live gate's trunk 17 ps later than at
+       global route), setup at SS +5.0 ps before the ECO. Its ECO's route
+       stopped twice on scan-enable pins without access and was still
+       routing when this was written; no sign-off result.
 
 ``place.png`` is generated: ``make place`` draws it from the placed DEF with
 ``flow/picture.tcl`` into ``build/flow/place.png``, and the copy here is from

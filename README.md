@@ -116,8 +116,17 @@ along its trunks brought FF to 26.6 ps on global-route wires but SS to
 38.7 ps, with 110 ps more insertion (trial `gr-d30`);
 a trim on the routed wires at both corners inside the ECO reached 27.1 ps
 at SS but left 37.8 ps at FF before routing, and its route stalled at 782
-markers round the hub (trial `trim-route`). None of these is in the flow, which
-is release-6's. The hand-off views are written and checked from
+markers round the hub (trial `trim-route`). Run `clock-two-corner` then
+sized the tree's branches above the gates too and judged every size at
+both corners, with a fourth pass after the last incremental route: 15.9
+ps at SS and 20.3 ps at FF on global-route wires in `release-9`
+(326dd85), but 43.2 and 37.5 ps on its routed wires before the ECO,
+where one live gate's trunk came 17 ps later than at global route and
+setup at SS fell to +5.0 ps; release-9's ECO was still routing when this
+was written, so it has no sign-off result, and the change was taken out
+(5f7279b). On those routed wires all but 36 sinks at SS and 86
+at FF lie in one 30 ps window, so a fix after the route has few sinks to
+move. None of these is in the flow, which is release-6's. The hand-off views are written and checked from
 release-6's final layout (integration notes, Hand-off state); the rest of
 the hand-off is not done.
 
@@ -137,8 +146,13 @@ the trunks could read worse than release-6; the clock balance adds about
 17 minutes to the global-route stage, and on the routed wires the tree's
 skew is 34.5 ps at SS and 43.0 ps at FF, which neither sizing alone on the
 routed wires (trial `clock-routed`), delay buffers on global-route wires
-(`release-7`) nor a trim on the routed wires at both corners
-(`clock-corners`) closes.
+(`release-7`), a trim on the routed wires at both corners
+(`clock-corners`) nor a two-corner balance on global-route wires
+(`clock-two-corner`) closes; the detailed route can lay one gated
+subtree's trunk 17 ps later than global route planned it (release-7 and
+release-9), and the ECO's route can stop on a scan-enable pin without an
+access point, which costs it another route of the cut nets each time
+(release-9).
 
 The TCC is one flat level, so flat timing across a hierarchy does not apply.
 
