@@ -157,7 +157,9 @@ corners are the 16 registers below one live gate (entry 43): the net from
 its subtree's first buffer ``clkbuf_0_u_accum__04160_`` (BUFx10, four
 loads, 31.4 fF, 60.4 ps slew) to the leaf ``clkbuf_leaf_2_u_accum__04160_``
 takes 90.3 ps at SS with the leaf, and these sinks came 17.1 to 18.6 ps
-later than at global route. The earliest at SS are register files (442.2
+later than at global route. That net joins the subtree's four leaves over
+88 um (half-perimeter, x from 128.7 to 186.5 um), one of the long gated
+trunks of run clock-corners. The earliest at SS are register files (442.2
 ps), at FF registers of the second sharing unit and of the ingest unit.
 The best 30 ps window holds all but 36 of the 22,095 sinks at SS and all
 but 86 at FF. The branch-group trial's build went on into its ECO,
