@@ -8,8 +8,8 @@ to 15 ps late at FF. This run tries four changes from release-6's placement.
 One, a balance that sizes tree branches above the clock gates as well and
 judges every size at both corners, went into the flow (1837ae6, 326dd85)
 and into release-8 and release-9, and was taken out again (5f7279b): its
-routed wires were not better than release-6's at SS, and release-9 had
-not reached sign-off when this record was written.
+routed wires were not better than release-6's at SS, and release-9's
+ECO route diverged and was stopped before sign-off.
 
 Each trial copies release-6's build (807c56d) and redoes the stages from
 the one that changed, on six threads unless a row says otherwise.
@@ -129,9 +129,9 @@ with 4 markers, as release-6's. Before the ECO, setup at SS read +5.0 ps
 (release-6 +20.9), hold at FF -6.3 ps at 37 endpoints under 8 ps. The
 ECO's route stopped twice on a scan-enable pin without an access point
 (entries 25 and 64), cut the nets near each, and its third try began at
-13,319 and 5,353 violations, against release-6's 5,517 and 1,172. At
-15:40 it was still routing; the run had not reached sign-off when this
-record was written, and its result is not recorded here. The flow's balance went back
+13,319, 5,353 and then 37,906 violations, against release-6's 5,517,
+1,172 and 741. The run was stopped there at 16:07, with no sign-off
+result. The flow's balance went back
 to release-6's (5f7279b).
 
 Routed

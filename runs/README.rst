@@ -306,8 +306,9 @@ the first column. Figures are at SS unless a row says otherwise.
        its fourth pass: 15.9 / 20.3 ps on global-route wires, 43.2 / 37.5
        ps routed before the ECO (one live gate's trunk 17 ps later than at
        global route), setup at SS +5.0 ps before the ECO. Its ECO's route
-       stopped twice on scan-enable pins without access and was still
-       routing when this was written; no sign-off result.
+       stopped twice on scan-enable pins without access, and its third
+       try rose to 37,906 violations at its third iteration; stopped, no
+       sign-off result.
 
 ``place.png`` is generated: ``make place`` draws it from the placed DEF with
 ``flow/picture.tcl`` into ``build/flow/place.png``, and the copy here is from

@@ -122,9 +122,9 @@ both corners, with a fourth pass after the last incremental route: 15.9
 ps at SS and 20.3 ps at FF on global-route wires in `release-9`
 (326dd85), but 43.2 and 37.5 ps on its routed wires before the ECO,
 where one live gate's trunk came 17 ps later than at global route and
-setup at SS fell to +5.0 ps; release-9's ECO was still routing when this
-was written, so it has no sign-off result, and the change was taken out
-(5f7279b). On those routed wires all but 36 sinks at SS and 86
+setup at SS fell to +5.0 ps; release-9's ECO route diverged (37,906
+violations at its third iteration) and was stopped, so it has no sign-off
+result, and the change was taken out (5f7279b). On those routed wires all but 36 sinks at SS and 86
 at FF lie in one 30 ps window, so a fix after the route has few sinks to
 move. None of these is in the flow, which is release-6's. The hand-off views are written and checked from
 release-6's final layout (integration notes, Hand-off state); the rest of
