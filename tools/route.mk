@@ -180,7 +180,7 @@ views: $(VIEWS)/tcc_slow.lib $(VIEWS)/tcc_fast.lib $(VIEWS)/tcc.lef $(VIEWS)/tcc
 
 # The timing models are timed on the final timing's extraction, with the
 # platform's via resistances, whose slack equals sign-off's (run release-6).
-$(VIEWS)/tcc_%.lib: $(FINAL).def $(FINAL_RCX) flow/views.tcl $(CONSTRAINTS)
+$(VIEWS)/tcc_%.lib: $(FINAL).def $(FINAL_RCX) flow/views.tcl $(CONSTRAINTS) $(VIEWS_CONSTRAINTS)
 	mkdir -p $(VIEWS)
 	VIEWS_ODB=$(FINAL).odb VIEWS_LIBS='$(VIEWS_LIBS_$*)' VIEWS_SDC=constraints/tcc_views.sdc \
 	VIEWS_SPEF=$(FINAL_RCX) VIEWS_CORNER=$* VIEWS_DIR=$(VIEWS) \

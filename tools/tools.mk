@@ -39,7 +39,10 @@ export TCC_LIBS := $(foreach flavour,L SL R,\
 export TCC_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFLQN* DHLx* DLLx*
 
 FLOW_HOOKS := flow/config.mk $(filter-out flow/check_floorplan.tcl flow/picture.tcl flow/report_place.tcl,$(wildcard flow/*.tcl))
-CONSTRAINTS := $(wildcard constraints/*.sdc)
+# The layout's constraints. The views' own constraints (tcc_views*.sdc) are
+# read by the views alone, so a change to them redoes no layout stage.
+VIEWS_CONSTRAINTS := $(wildcard constraints/tcc_views*.sdc)
+CONSTRAINTS := $(filter-out $(VIEWS_CONSTRAINTS),$(wildcard constraints/*.sdc))
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(FLOW_DIR) \
