@@ -1,9 +1,10 @@
 # Port environment and budgets by interface. The mode file sets tcc_mode to
 # func, ring, shift or flow, and the clocks and case analysis come first.
 
-# drivers and loads; the timing views leave the drivers out, because a
-# view counts its inputs' driving cell into every arc
-if {$tcc_mode ne "views"} {
+# drivers and loads; the timing views' constraints set tcc_views and leave
+# the drivers out, because a view counts its inputs' driving cell into every
+# arc
+if {![info exists tcc_views]} {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 }
 set_load 5 [all_inputs]

@@ -1,7 +1,8 @@
 # Mode func for the block's timing views. The inputs get no driving cell,
 # which the views would otherwise count into every arc.
 
-set tcc_mode views
+set tcc_mode func
+set tcc_views 1
 set core_period 889
 set ring_period 10000
 set constraints [file dirname [info script]]
@@ -16,3 +17,4 @@ set_case_analysis 0 [get_ports ring_update]
 
 source $constraints/ports.sdc
 source $constraints/exceptions.sdc
+unset tcc_views
