@@ -20,7 +20,7 @@ TIMING_DIR := $(REPORTS)/final_timing
 TIMING_LIBS_SS := $(TCC_LIBS)
 TIMING_LIBS_FF := $(subst _SS_,_FF_,$(TCC_LIBS))
 
-.PHONY: cts global-route detailed-route eco final route check-clocks views check-abstract signoff-timing final-timing
+.PHONY: cts global-route detailed-route eco final route check-clocks views check-views check-abstract signoff-timing final-timing
 
 # clock tree, with the resizing and detailed placement before it
 cts: $(RESULTS)/4_cts.odb
@@ -176,7 +176,7 @@ VIEWS_LIBS_slow := $(TCC_LIBS)
 VIEWS_LIBS_fast := $(subst _SS_,_FF_,$(TCC_LIBS))
 
 views: $(VIEWS)/tcc_slow.lib $(VIEWS)/tcc_fast.lib $(VIEWS)/tcc.lef $(VIEWS)/tcc.sdc \
-	$(VIEWS)/tcc.v $(VIEWS)/tcc.spef $(VIEWS)/tcc.gds check-abstract
+	$(VIEWS)/tcc.v $(VIEWS)/tcc.spef $(VIEWS)/tcc.gds check-views check-abstract
 
 # The timing models are timed on the final timing's extraction, with the
 # platform's via resistances, whose slack equals sign-off's (run release-6).
@@ -189,6 +189,17 @@ $(VIEWS)/tcc_%.lib: $(FINAL).def $(FINAL_RCX) flow/views.tcl $(CONSTRAINTS) $(VI
 	@grep -q '^views: $* written' $(VIEWS)/views_$*.log || { echo "views: $* did not finish"; rm -f $@; exit 1; }
 
 $(VIEWS)/tcc_box.lef $(VIEWS)/tcc.sdc: $(VIEWS)/tcc_slow.lib
+
+# Each timing model must carry the arcs that the chip times across the
+# block's ports: a setup and a hold check on each input, a clock-to-output
+# arc on each output (flow/check_views.py).
+VIEWS_INPUTS := ring_in ring_shift ring_update cell_tvalid cell_tdata cell_tlast clus_ready
+VIEWS_OUTPUTS := ring_out cell_tready clus_valid clus_data clus_last
+
+check-views: $(VIEWS)/tcc_slow.lib $(VIEWS)/tcc_fast.lib flow/check_views.py
+	@status=0; for view in $(filter %.lib,$^); do \
+		$(PYTHON) flow/check_views.py $$view --cell tcc --inputs $(VIEWS_INPUTS) --outputs $(VIEWS_OUTPUTS) || status=1; \
+	done; exit $$status
 
 # laypnr's abstract blocks the whole box on every used layer. It is cut to
 # the L of the final DEF, with the outline as an OVERLAP obstruction.
