@@ -1,7 +1,9 @@
-# Mode func for the block's timing views. The inputs get no driving cell,
-# which the views would otherwise count into every arc.
+# Mode ring for the block's timing views of mission operation. It holds only
+# scan_en, so it times every path of mode func and the ring ports as well.
+# The inputs get no driving cell, which the views would otherwise count into
+# every arc.
 
-set tcc_mode func
+set tcc_mode ring
 set tcc_views 1
 set core_period 889
 set ring_period 10000
@@ -11,9 +13,6 @@ source $constraints/clocks.sdc
 
 # scan is off in mission mode
 set_case_analysis 0 [get_ports scan_en]
-# the ring holds its thresholds while the core runs
-set_case_analysis 0 [get_ports ring_shift]
-set_case_analysis 0 [get_ports ring_update]
 
 source $constraints/ports.sdc
 source $constraints/exceptions.sdc
