@@ -170,35 +170,52 @@ check-clocks: $(FINAL).def $(TIMING_DIR)/func_SS.txt
 		echo "== $$corner"; cat $(REPORTS)/clocks_$$corner.txt || status=1; \
 	done; exit $$status
 
-# hand-off views: one session a corner for the timing models
+# hand-off views: one session a mode and a corner for the timing models.
+# Mission operation (tcc_slow.lib, tcc_fast.lib, tcc.sdc) is written from
+# mode ring, which times every path of mode func and the ring ports too;
+# scan shift (tcc_shift_slow.lib, tcc_shift_fast.lib, tcc_shift.sdc) from
+# mode shift.
 VIEWS := $(BUILD)/views
 VIEWS_LIBS_slow := $(TCC_LIBS)
 VIEWS_LIBS_fast := $(subst _SS_,_FF_,$(TCC_LIBS))
+VIEWS_SDC_tcc := constraints/tcc_views.sdc
+VIEWS_SDC_tcc_shift := constraints/tcc_views_shift.sdc
+VIEWS_MODELS := $(foreach model,tcc_slow tcc_fast tcc_shift_slow tcc_shift_fast,$(VIEWS)/$(model).lib)
 
-views: $(VIEWS)/tcc_slow.lib $(VIEWS)/tcc_fast.lib $(VIEWS)/tcc.lef $(VIEWS)/tcc.sdc \
+views: $(VIEWS_MODELS) $(VIEWS)/tcc.lef $(VIEWS)/tcc.sdc $(VIEWS)/tcc_shift.sdc \
 	$(VIEWS)/tcc.v $(VIEWS)/tcc.spef $(VIEWS)/tcc.gds check-views check-abstract
 
 # The timing models are timed on the final timing's extraction, with the
 # platform's via resistances, whose slack equals sign-off's (run release-6).
+# The stem is slow, fast, shift_slow or shift_fast.
 $(VIEWS)/tcc_%.lib: $(FINAL).def $(FINAL_RCX) flow/views.tcl $(CONSTRAINTS) $(VIEWS_CONSTRAINTS)
 	mkdir -p $(VIEWS)
-	VIEWS_ODB=$(FINAL).odb VIEWS_LIBS='$(VIEWS_LIBS_$*)' VIEWS_SDC=constraints/tcc_views.sdc \
-	VIEWS_SPEF=$(FINAL_RCX) VIEWS_CORNER=$* VIEWS_DIR=$(VIEWS) \
+	VIEWS_ODB=$(FINAL).odb VIEWS_LIBS='$(VIEWS_LIBS_$(lastword $(subst _, ,$*)))' \
+	VIEWS_NAME=$(if $(filter shift_%,$*),tcc_shift,tcc) VIEWS_CORNER=$(lastword $(subst _, ,$*)) \
+	VIEWS_SDC=$(VIEWS_SDC_$(if $(filter shift_%,$*),tcc_shift,tcc)) VIEWS_ABSTRACT=$(if $(filter slow,$*),1,0) \
+	VIEWS_SPEF=$(FINAL_RCX) VIEWS_DIR=$(VIEWS) \
 		$(LAYPNR) -exit flow/views.tcl > $(VIEWS)/views_$*.log 2>&1 || { tail $(VIEWS)/views_$*.log; exit 1; }
 	tools/flow_check.sh $(VIEWS)/views_$*.log || { rm -f $@; exit 1; }
-	@grep -q '^views: $* written' $(VIEWS)/views_$*.log || { echo "views: $* did not finish"; rm -f $@; exit 1; }
+	@grep -q '^views: tcc_$* written' $(VIEWS)/views_$*.log || { echo "views: $* did not finish"; rm -f $@; exit 1; }
 
 $(VIEWS)/tcc_box.lef $(VIEWS)/tcc.sdc: $(VIEWS)/tcc_slow.lib
+$(VIEWS)/tcc_shift.sdc: $(VIEWS)/tcc_shift_slow.lib
 
 # Each timing model must carry the arcs that the chip times across the
-# block's ports: a setup and a hold check on each input, a clock-to-output
-# arc on each output (flow/check_views.py).
+# block's ports in its mode: a setup and a hold check on each input, a
+# clock-to-output arc on each output (flow/check_views.py).
 VIEWS_INPUTS := ring_in ring_shift ring_update cell_tvalid cell_tdata cell_tlast clus_ready
 VIEWS_OUTPUTS := ring_out cell_tready clus_valid clus_data clus_last
+VIEWS_SHIFT_INPUTS := scan_in
+VIEWS_SHIFT_OUTPUTS := scan_out
 
-check-views: $(VIEWS)/tcc_slow.lib $(VIEWS)/tcc_fast.lib flow/check_views.py
-	@status=0; for view in $(filter %.lib,$^); do \
+check-views: $(VIEWS_MODELS) flow/check_views.py
+	@status=0; \
+	for view in $(VIEWS)/tcc_slow.lib $(VIEWS)/tcc_fast.lib; do \
 		$(PYTHON) flow/check_views.py $$view --cell tcc --inputs $(VIEWS_INPUTS) --outputs $(VIEWS_OUTPUTS) || status=1; \
+	done; \
+	for view in $(VIEWS)/tcc_shift_slow.lib $(VIEWS)/tcc_shift_fast.lib; do \
+		$(PYTHON) flow/check_views.py $$view --cell tcc --inputs $(VIEWS_SHIFT_INPUTS) --outputs $(VIEWS_SHIFT_OUTPUTS) || status=1; \
 	done; exit $$status
 
 # laypnr's abstract blocks the whole box on every used layer. It is cut to
