@@ -117,6 +117,9 @@ Reset              Minimum length                            Effect
                                                              to their reset values
 =================  ========================================  ============================================
 
-Both pins are sampled by the clock of their own domain, so a reset acts two
-edges after the pin falls and ends two edges after it rises. At power-up both
-clocks must run while both resets are held.
+Both pins are sampled by the clock of their own domain. After a pin falls,
+the core's handshake outputs are low from the second edge of its clock and
+the domain's registers, the ring register included, are reset at the third:
+``ring_out`` still shifts at the second edge, and a ``ring_update`` at the
+second ring edge may be lost. A reset ends two edges after the pin rises. At
+power-up both clocks must run while both resets are held.

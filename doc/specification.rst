@@ -336,8 +336,10 @@ Set A and set B alternate. The ingest fills a free set; when the region's
 last word is written, the set is full and passes to the controller, with the
 region's framing flag. The controller takes full sets in arrival order. It
 frees a set at the end of sweep 7, since the iterations and the emit need no
-bank. ``cell_tready`` is low while the ingest has no free set, during zero
-fill, and in reset.
+bank. ``cell_tready`` is low while the ingest needs a set for a region and
+has none, during zero fill, and in reset, and high otherwise. Beats
+discarded after a missing ``cell_tlast`` are taken whether or not a set is
+free.
 
 The controller starts a region when a set is full and the previous region's
 emit has read the whole cluster table. Ingest and processing never use one
@@ -455,7 +457,10 @@ at worst-case occupancy, with ``clus_ready`` low on 10% of cycles, and prints
 beat to its trailer's acceptance) and ``FIGURE lanes 4``.
 
 A region with more than four labels in many groups of sweep 7 (only possible
-once the record store is full) can take longer than this budget. Its words are
+once the record store is full) takes longer in sweep 7, but any region is
+bounded in the table's terms: sweep 7 takes at most eight cycles a group
+(eight updates or eight appends, one of each a cycle), 128 x 8 = 1,024
+cycles instead of 512, so 3,865 cycles in all, against 5,400. Its words are
 still exact.
 
 Threshold update
@@ -487,11 +492,12 @@ Resets
 
 Both reset pins are active low. Each is synchronised in its own domain by
 ``tcc_reset_sync``: two flip-flops that take the pin at the clock edge, so
-both assertion and release are synchronous. The synchronised reset then
-resets every register of its domain at the next edge. The outputs
-``cell_tready``, ``clus_valid`` and ``clus_last`` are forced low from the
-synchronised reset. Nothing in the design changes between clock edges, and
-no output changes in mid-cycle.
+both assertion and release are synchronous. The synchronised reset rises
+at the second edge after the pin falls and resets every register of its
+domain at the next edge, the third. The outputs ``cell_tready``,
+``clus_valid`` and ``clus_last`` are forced low from the synchronised reset,
+so from the second edge. Nothing in the design changes between clock edges,
+and no output changes in mid-cycle.
 
 Core reset alone
    Empties both bank sets and the output buffer, and drops any region in
@@ -512,10 +518,9 @@ Minimum lengths
    ``ring_rst_n`` low for at least 4 ``ring_clk`` cycles (two to synchronise,
    one to reset, one spare). ``core_rst_n`` low for at least 8 ``core_clk``
    cycles when asserted alone. At power-up both are asserted together with
-   both clocks running, and ``core_rst_n`` is held at least 8 core cycles
-   beyond the ring's 4 ring cycles (48 core cycles in all), so that the core
-   sees the ring's reset state before it releases. In ``shift`` both pins are
-   held high.
+   both clocks running, and ``core_rst_n`` is held low for at least 48 core
+   cycles, so that the core sees the ring's reset state before its own reset
+   ends. In ``shift`` both pins are held high.
 
 Accesses in the first cycle after a reset ends are served: ``cell_tready``
 rises in the cycle after the synchronised core reset falls, and ``ring_shift``
@@ -538,8 +543,10 @@ are held still by the tester. The limits give them no outside budget there;
 the SDC gives them 1 ps against their chain's clock, since sign-off reads a
 written budget of exactly 0 as none. Uncertainty is 27 ps for setup and
 8 ps for hold in every mode, with 5% early and late derates on cells and nets
-and 10% on the stores, which have only a typical timing view. Setup closes at
-SS (0.63 V, 100 C), hold at SS and FF.
+and 10% on the stores' delays, since the stores have only a typical timing
+view; their own setup and hold checks are not derated and stay at typical.
+Figures that rest on that view are estimates. Setup closes at SS (0.63 V,
+100 C), hold at SS and FF.
 
 Scan
 ----
@@ -635,8 +642,8 @@ Each bank pair faces inward across a channel (A mirrored, B not). Macros stay
 5 um clear of the notch and of the die edge. The NE quarter holds no cell,
 wire or supply strap.
 
-Power grid: M1 and M2 rails along the rows, M5 and M6 straps over the L, a
-macro grid joining the stores' M4 pins with M5, and M8 and M9 straps that carry
-the supply pins. Signals use M2 to M7, and M8 and M9 carry supply only. Static
-IR drop is judged at SS with 3 mW per macro and must stay within 3% on each
-rail.
+Power grid: M1 and M2 rails along the rows, M5, M6 and M7 straps over the
+L, a macro grid joining the stores' M4 pins with M5, and M8 and M9 straps
+that carry the supply pins. Signals use M2 to M7, and M8 and M9 carry supply
+only. Static IR drop is judged at SS with 3 mW per macro and must stay within
+3% on each rail.
