@@ -54,9 +54,11 @@ layers are free of the block's supply straps.
 Supply
 ------
 
-VDD and VSS come in on M8 and M9 straps (1.6 um wide, 20 um pitch) over the
-whole L, which are the block's supply pins. Below them the grid has M5 and M6
-straps at 5.4 um and M1 and M2 rails. The chip grid must reach the M9 straps
+VDD and VSS come in on M8 and M9 straps over the whole L, which are the
+block's supply pins: pairs of a VDD and a VSS strap, each 1.6 um wide and
+1.6 um apart, at a 10 um pitch, so 5.2 um are free between two pairs. Below
+them the grid has M7 straps (0.544 um wide and apart, pairs at 5.4 um), M5
+and M6 straps at 5.4 um and M1 and M2 rails. The chip grid must reach the M9 straps
 from above. The static IR-drop limit of 3% at SS counts the block's own drop
 and the chip's together.
 
@@ -68,7 +70,9 @@ to each other. The block synchronises both resets itself, assertion and
 release, so ``core_rst_n`` and ``ring_rst_n`` may change at any time. They
 must be held low for at least 8 core cycles and 4 ring cycles. At power-up,
 both are asserted together with both clocks running, and ``core_rst_n`` is
-released at least 48 core cycles after both went low.
+released at least 48 core cycles after both went low. ``ring_clk`` may stop
+once the thresholds are loaded. A core reset then reloads them from the
+holding register.
 
 The configuration ring passes from engine to engine: ``ring_out`` of one TCC
 drives ``ring_in`` of the next, and all engines of a chain share
