@@ -57,4 +57,4 @@ reason = "ring reset state as a level into the core, two core_clk stages, so tha
 scheme = "qualified"
 from = ["u_ring.hold"]
 to = ["u_ctrl.pending"]
-reason = "holding register, stable for at least one ring cycle before the toggle flips; the core loads it only when the synchronised toggle has changed"
+reason = "holding register, loaded by the ring at the same edge that flips the update toggle and then held for at least one ring cycle (10 ns). The core copies it at least two core cycles after the synchronised toggle changes, and also once after a core reset with no toggle change (the reload from the holding register); a reload that meets an update is copied again when the toggle arrives, long before a region can start"
