@@ -29,7 +29,7 @@ the resized clock gates, which were added after it; see Status.
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Region interval at 4 lanes | at most 5,400 cycles (2,700 at 8 lanes) | 3,052 cycles | bench `workload` in CI, cf0deb8; sign-off, `release-6`, 807c56d |
-| Cells | planned size 66,583 (corrected), at most 100,000 | 66,583 synthesized (sign-off counts 66,573) | `synth-2`, 3d8e1f5 |
+| Cells | about 50,000 placed (the plan's estimate); at most 100,000 | 98,016 standard cells placed and routed without taps, fillers and decaps, **96% over the estimate**: 66,573 from synthesis (66,583 with the macros), 22,718 hold buffers, 2,736 clock-tree buffers, 5,731 net from timing, slew and fan-out repair, 235 port buffers, 23 ECO buffers | `synth-2`, 3d8e1f5; `release-6`, 807c56d, counted on `release-10` |
 | Outline | box 3:2, NE quarter cut, at most 40,344 um2 | 244.8 by 163.2 um, 39,951 um2 | `place-4l`, c4cbd25 |
 | Utilisation over the L | 54% | 54.0% after placement | `place-4l`, c4cbd25 |
 | Placed setup at SS | within about -45 ps | WNS -9.5 ps, TNS -15.0 ps; with the inner corner at half density **-133.1 ps** before repair, +10.6 ps after the global route's | `place-4l`, c4cbd25; `route-corner` |
@@ -38,16 +38,20 @@ the resized clock gates, which were added after it; see Status.
 | Hold ECO | few endpoints, only touched nets routed | 23 buffers; 938 nets near them and 160 at the markers routed again; 49 min, 21.4 GB | `release-6`, 807c56d |
 | Line and branch coverage | at least 90% | 99.4% and 97.7% | CI, cf0deb8; sign-off, `release-6` |
 | Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 (one more proved equivalent) | CI, cf0deb8; sign-off, `release-6` |
-| Setup at SS, 889 ps, every mode | no miss | WNS +20.9 ps in func and ring, +5,343.6 ps in shift, TNS 0 (sign-off) | `release-6`, 807c56d |
-| Hold at SS, TT and FF | no miss | +24.6, +18.5, +8.8 ps (sign-off); release-2 had -0.6 ps at FF | `release-6`, 807c56d |
-| Flow's slack against sign-off's | the flow predicts sign-off | before: final report setup at SS 19.7 ps under sign-off (`route-5`); final timing hold at FF 11.9 ps over (`release-2`). After the via resistance: final timing setup at SS +20.9 ps and hold at FF +8.8 ps, sign-off +20.9 and +8.76 ps; the stock final report, on its own extraction, still reads setup at SS +0.5 ps | `route-5`; `release-2`; `release-6`, 807c56d |
+| Setup at SS, 889 ps, every mode | no miss | WNS +20.9 ps in func and ring, +5,343.6 ps in shift, TNS 0 (sign-off); estimate† | `release-6`, 807c56d |
+| Hold at SS, TT and FF | no miss | +24.6, +18.5, +8.8 ps (sign-off); estimate† | `release-6`, 807c56d |
+| Flow's slack against sign-off's | the flow predicts sign-off | final timing setup at SS +20.9 ps and hold at FF +8.8 ps, sign-off +20.9 and +8.76 ps; estimates†. The stock final report, on its own extraction, reads setup at SS +0.5 ps | `release-6`, 807c56d |
 | SLVT share of cells | at most 35% | 5.3% of 98,016 cells | `release-6`, 807c56d |
 | Static IR drop at SS | at most 3% | 1.02% (6.4 mV) | `release-6`, 807c56d |
 | DRC, LVS, routing | clean | pass, pass (7 of 7), 0 router markers by sign-off's count | `release-6`, 807c56d |
 | Clock skew, own check over all sinks | 30 ps (the tree's bound) | **34.5 ps at SS, 43.0 ps at FF** on the final extraction (insertion 439.3 to 473.7 ps at SS, 236.1 to 279.1 ps at FF); sign-off's own clock items pass (its skew 39.2 ps) | `release-6`, 807c56d |
-| Power at SS, workload | none set | 100.3 mW, 91.9 mW of it in the register files | `release-6`, 807c56d |
+| Power at SS, workload | none set | 100.3 mW, 91.9 mW of it in the register files; estimate† | `release-6`, 807c56d |
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 groups passed; not applicable: frozen, antenna, rebuilt, levels, faults, record | `release-6`, 807c56d |
 | `make signoff` from a clean checkout | none set | 3 h 0 min 48 s on six threads, largest process 21.4 GB (the ECO) | `release-6`, 807c56d |
+
+† Estimate: the figure rests on the register files' model, which has a
+typical timing view only. The constraints derate its delays by 10% each
+way; its own setup and hold checks are not derated.
 
 Every run is listed in [runs/README.rst](runs/README.rst), with a record of
 each one that decided something.
@@ -126,13 +130,19 @@ setup at SS fell to +5.0 ps; release-9's ECO route diverged (37,906
 violations at its third iteration) and was stopped, so it has no sign-off
 result, and the change was taken out (5f7279b). On those routed wires all but 36 sinks at SS and 86
 at FF lie in one 30 ps window, so a fix after the route has few sinks to
-move. None of these is in the flow, which is release-6's. The hand-off views are written and checked from
-release-6's final layout (integration notes, Hand-off state); the rest of
-the hand-off is not done.
+move. None of these is in the flow, which is release-6's.
 
-Known weaknesses: the cell count is 33% over the plan's estimate of 50,000,
+The hand-off views are written and checked from release-6's final layout,
+rebuilt as `release-10` (integration notes, Hand-off state): timing models
+at SS and FF for mission operation, from mode ring, and for scan shift,
+each with setup and hold on its inputs' ports, among them `ring_in`,
+`ring_shift` and `ring_update`.
+
+Known weaknesses: the placed cell count is 96% over the plan's estimate of
+about 50,000 (98,016 standard cells): synthesis alone is 33% over it,
 because only the lane slices shrink with the lane count
-(`runs/2026-12-23-synth-2.rst`); the stall never rises in the second half
+(`runs/2026-12-23-synth-2.rst`), and the flow adds 31,443 cells, 22,718
+of them for hold (`runs/2026-12-26-release-10.rst`); the stall never rises in the second half
 of a group at the ports, so that case is reached only by the bench
 script's forced-stall run (see `tb/README.rst`); mutants 94, 99 and 105
 survive, with the reasoning in `tb/README.rst`; the router leaves a few
@@ -181,9 +191,10 @@ scan chains of the placed netlist, proves the placed netlist equal to the
 RTL, and runs sign-off's early checks on the placed DEF.
 
 Other targets: `make synth`, `make floorplan`, `make place`, `make route`
-(clock trees, routing, the hold ECO, fill and GDS), `make views` (LEF, Liberty, SDC, SPEF
-and netlist for hand-off, the LEF cut to the L and held to it by
-`make check-abstract`), `make final-timing` (the slack of every mode at SS
+(clock trees, routing, the hold ECO, fill and GDS), `make views` (LEF,
+Liberty and SDC for mission operation and for scan shift, SPEF and netlist
+for hand-off, the models held to their port arcs by `make check-views` and
+the LEF cut to the L and held to it by `make check-abstract`), `make final-timing` (the slack of every mode at SS
 and FF on OpenROAD's extraction, with the platform's via resistances), `make check-clocks`, `make check-final`, and
 `make signoff`, which rebuilds everything, runs our own checks and then
 the whole sign-off. On this machine (15 cores, 47 GB), on six threads,
