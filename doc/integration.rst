@@ -122,26 +122,53 @@ Hand-off state
 The four-lane block was routed, filled and merged to GDS with a hold ECO
 in run ``release-6`` (commit 807c56d), one ``make signoff`` from a clean
 checkout, and sign-off gave SIGNOFF PASS: setup at SS +20.9 ps, hold at
-SS +24.6 ps, at TT +18.5 ps and at FF +8.76 ps. The flow's final timing
-reads the same slack (+20.9 and +8.8 ps), and its ECO takes every endpoint
-under 8 ps at FF, so that a chip whose flat timing reads hold inside the
-block a few ps worse than the block alone keeps some margin. ``make
-views`` writes hand-off views into ``build/views``: the LEF abstract,
-Liberty at SS and FF (each written in a session of its own, from
-constraints without the input driving cells), the SDC, the SPEF and the
-netlist. The LEF abstract has the L outline with the notch free, and
-``make views`` checks it (``make check-abstract``). ``make signoff`` does
-not run it; run after release-6 in the same build folder, it wrote every
-view from the final layout and the abstract check passed (320 pin shapes,
-notch clear of obstructions and pins). The timing models and the SPEF come
-from the final timing's extraction, with the platform's via resistances,
-whose slack equals sign-off's on release-6 (commit 46af6f9; the first
-views of release-6 were timed on the final report's extraction, which
-gives vias 0 ohm and read setup at SS 20.4 ps under sign-off). Our own clock check
-reads the tree's skew at 34.5 ps at SS and 43.0 ps at FF against its
-30 ps bound (listed in ``signoff/pending`` and in the README's status);
-sign-off's own clock items pass.
+SS +24.6 ps, at TT +18.5 ps and at FF +8.76 ps. These slacks are
+estimates: the register files have a typical timing view only, and the
+constraints derate their delays by 10%, not their setup and hold checks.
+The flow's final timing reads the same slack (+20.9 and +8.8 ps), and its
+ECO takes every endpoint under 8 ps at FF, so that a chip whose flat
+timing reads hold inside the block a few ps worse than the block alone
+keeps some margin. Our own clock check reads the tree's skew at 34.5 ps at
+SS and 43.0 ps at FF against its 30 ps bound (listed in
+``signoff/pending`` and in the README's status); sign-off's own clock
+items pass.
+
+``make views`` writes the hand-off views of the final layout into
+``build/views``; ``make signoff`` does not run it.
+
+=====================================  ======================================================
+Files                                  Contents
+=====================================  ======================================================
+``tcc_slow.lib``, ``tcc_fast.lib``     mission operation at SS and FF: mode ``ring``, which
+                                       times every path of ``func`` and the ring ports too
+``tcc.sdc``                            the constraints of the mission models
+``tcc_shift_slow.lib``,                scan shift at SS and FF: mode ``shift``, 100 MHz
+``tcc_shift_fast.lib``
+``tcc_shift.sdc``                      the constraints of the shift models
+``tcc.lef``                            abstract with the L outline and the notch free
+``tcc.v``, ``tcc.spef``, ``tcc.gds``   netlist, parasitics and layout
+=====================================  ======================================================
+
+Each timing model is written in a session of its own, from constraints
+without the input driving cells, on the final timing's extraction with
+the platform's via resistances. The mission models have setup and hold
+checks on ``ring_in``, ``ring_shift`` and ``ring_update`` against
+``ring_clk`` and on the stream inputs against ``core_clk``, and
+clock-to-output arcs on ``ring_out`` and the stream outputs, so the chip's
+timing covers the link from one engine's ``ring_out`` to the next one's
+``ring_in`` and the shared ``ring_shift`` and ``ring_update``. The shift
+models have setup and hold on ``scan_in`` and clock-to-output on
+``scan_out``. ``scan_en`` is held constant in each mode and has no arc in
+any model. The models leave out the ring-to-core bound of the timing
+exceptions, which lies inside the block and on no port's path.
+
+``make views`` checks the arcs of each model (``make check-views``) and
+the abstract (``make check-abstract``). On release-6's layout, rebuilt as
+run ``release-10``, every view was written and both checks passed: each
+named port had its arcs, and the abstract had 320 pin shapes with the
+notch clear of obstructions and pins.
 
 Power at SS over the workload is 100.3 mW, of which 91.9 mW are the
 register files' own figures, and the static drop at SS is 1.02% (run
-``release-6``; release-2 read the same).
+``release-6``). The power is an estimate, since it rests on the register
+files' model.

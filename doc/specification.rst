@@ -38,10 +38,13 @@ lanes idle in this bank layout and are not used. The RTL stops at
 elaboration for any value other than four.
 
 The four-lane synthesis gave 66,583 cells (22,174 registers), which is the
-corrected planned size. It is 33% over the 50,000-cell estimate, because
-only the lane slices halve: the window and the central part of the lane
-array, the accumulator's tables and the arbiter's update engine do not
-depend on the lane count. Nothing was padded or cut.
+corrected planned size. Its 66,573 standard cells are 33% over the
+50,000-cell estimate, because only the lane slices halve: the window and
+the central part of the lane array, the accumulator's tables and the
+arbiter's update engine do not depend on the lane count. Nothing was padded
+or cut. The placed and routed block has 98,016 standard cells without taps,
+fillers and decaps (run release-6), 96% over the estimate: the flow adds
+31,443 cells, 22,718 of them hold buffers.
 
 Formats
 -------
@@ -432,14 +435,14 @@ Cycle budget
 At four lanes a sweep is 128 groups of two cycles, 256 cycles.
 
 ==========================================================  ==============
-Phase                                                        Worst cycles
+Phase                                                       Worst cycles
 ==========================================================  ==============
-Sweep 1, up to 4 clearing updates a group                  320
-Sweeps 2 to 6                                                1,280
+Sweep 1, up to 4 clearing updates a group                   320
+Sweeps 2 to 6                                               1,280
 Sweep 7, up to 4 accumulator updates and 8 appends a group  512
 Sharing, 3 x (2 cycles a record, 128 records, + drain + 1)  3 x 297
 Emit 128 clusters and trailer, ``clus_ready`` low 10%       150
-Phase changes, pipeline fills, stall release bubbles         200
+Phase changes, pipeline fills, stall release bubbles        200
 Total, against 5,400                                        3,353
 ==========================================================  ==============
 
