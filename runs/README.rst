@@ -309,6 +309,17 @@ the first column. Figures are at SS unless a row says otherwise.
        stopped twice on scan-enable pins without access, and its third
        try rose to 37,906 violations at its third iteration; stopped, no
        sign-off result.
+   * - `release-10 <2026-12-26-release-10.rst>`_
+     - 2026-12-26
+     - 903bcf8; views at 18ca553 and f71f180
+     - ``make signoff`` from a clean clone on a new machine: release-6's
+       layout rebuilt, each stage's figures equal to release-6's (98,016
+       standard cells, 22,718 of them hold buffers). ``make views``: the
+       timing models from mode func had no setup or hold on ``ring_in``,
+       ``ring_shift`` and ``ring_update`` and the new check failed; from
+       mode ring, with scan shift models beside them, all checks passed.
+       SIGNOFF PASS, 28 groups, the same figures as release-6; own clock
+       check 34.5 / 43.0 ps as before; 5 h 2 min on this machine.
 
 ``place.png`` is generated: ``make place`` draws it from the placed DEF with
 ``flow/picture.tcl`` into ``build/flow/place.png``, and the copy here is from

@@ -47,7 +47,7 @@ the resized clock gates, which were added after it; see Status.
 | Clock skew, own check over all sinks | 30 ps (the tree's bound) | **34.5 ps at SS, 43.0 ps at FF** on the final extraction (insertion 439.3 to 473.7 ps at SS, 236.1 to 279.1 ps at FF); sign-off's own clock items pass (its skew 39.2 ps) | `release-6`, 807c56d |
 | Power at SS, workload | none set | 100.3 mW, 91.9 mW of it in the register files; estimate† | `release-6`, 807c56d |
 | Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 groups passed; not applicable: frozen, antenna, rebuilt, levels, faults, record | `release-6`, 807c56d |
-| `make signoff` from a clean checkout | none set | 3 h 0 min 48 s on six threads, largest process 21.4 GB (the ECO) | `release-6`, 807c56d |
+| `make signoff` from a clean checkout | none set | 3 h 0 min 48 s on six threads, largest process 21.4 GB (the ECO); the same layout on a later machine 5 h 2 min, with the same sign-off figures | `release-6`, 807c56d; `release-10`, 903bcf8 |
 
 † Estimate: the figure rests on the register files' model, which has a
 typical timing view only. The constraints derate its delays by 10% each
